@@ -1,0 +1,29 @@
+# Cerussite-FPT receive channel partition, hardened once and placed eight times.
+kind = "block"
+kit = "asap7"
+
+# The size check allows 1.5 times this, which is twice the estimate of 26,000 cells.
+cells = 34667
+
+[limits]
+# The 3% static drop per rail is shared between the levels: 0.5% here, 2.5% at the top.
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 4.0
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.8888
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.075]
