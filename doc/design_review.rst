@@ -1,0 +1,154 @@
+===========================
+Cerussite-FPT design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had no part in it
+and who had only the requirements and the plan. They worked concrete cases
+through it and reported each fault with a case that fails, and the plan was then
+fixed. DR-1 to DR-14 are their findings. DR-15 to DR-20 came up while the details
+of the plan were settled and were handled the same way. The bench runs named in
+the last column are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - Settings writes waited with ``hreadyout`` low until clk_core acknowledged. With clk_core stopped
+       or ``rst_core_n`` held, the second write froze the AHB bus.
+     - Writes never wait. A dirty set is copied to a hold register and sent, and sent again if
+       written meanwhile. The handshake idles while clk_core is in reset, and STATUS shows the
+       transfer pending.
+     - bench run resets (writes and reads with ``rst_core_n`` held and with clk_core stopped)
+   * - DR-2
+     - serious
+     - The background macros were never written before the first dump, so the foreground was
+       random for up to 480,000 frames at k = 15, and in the ECO revision a bin above the threshold
+       stayed masked. A wider window brought in unwritten bins too.
+     - LOAD, LEARN and DETECT states. The first dump writes the accumulator into the background,
+       unmasked in both revisions, and detection starts with the third.
+     - bench run framing (enable, and 16 to 512 bins), four-state run
+   * - DR-3
+     - serious
+     - Settings sampled at the start of frame N+1 were used by frame N's dump, so a change from 512 to
+       16 bins left most of frame N unsearched.
+     - Settings are latched with each bank at its frame start and used by that frame's dump,
+       threshold, tracker and report.
+     - bench run settings
+   * - DR-4
+     - serious
+     - ``rst_core_n`` released in mid-pulse made the timebase take beat 100 as word 0, which shifted
+       every later pulse by 200 bins.
+     - The timebase waits for an idle cycle before word 0, and the front end begins each burst after
+       an idle cycle.
+     - bench run resets
+   * - DR-5
+     - serious
+     - The background step fg >>> k rounded down, so at k = 15 with 64 pulses a new 100 LSB
+       reflector stayed foreground for ever.
+     - Round half up, 6 fraction bits in the background word, dead band stated in the
+       specification.
+     - model tests, bench run settings (steps at k = 0, 8 and 15)
+   * - DR-6
+     - serious
+     - With ready registered on both sides of the partition boundary, up to 4 report words were in
+       flight when a collector stage filled. They were lost, and a lost ``tlast`` hung the stream.
+     - ``rpt_*`` runs on credits. The collector stage's buffer covers the round trip.
+     - bench run streams
+   * - DR-7
+     - serious
+     - The banks swapped after the last write of frame N, while frame N+1's first beats were already
+       in the pipeline, so bins 0 to 3 were wrong in every back-to-back frame.
+     - Each beat carries its bank tag from A0, and a dump waits for the last write with its tag.
+     - bench run workload (16 and 512 bins back to back)
+   * - DR-8
+     - serious
+     - The restart check looked at a window around tau, not the captured window. With tau at bin 200
+       and a crossing at 206 the tracker read uncaptured bins as zero and divided by zero.
+     - Restart unless every bin that E and L need lies in the captured window. Hold when E + L is
+       zero.
+     - model tests, bench run tracker
+   * - DR-9
+     - minor
+     - The threshold's divider was outside the busy set, so a short frame was accepted before its
+       threshold existed.
+     - The busy set includes the threshold computation.
+     - bench run overrun (shortest frame and one shorter)
+   * - DR-10
+     - serious
+     - With 2% of static drop at the top, the SRAMs alone (24 mW per partition) reached about 2% with
+       bumps 50 um apart.
+     - 0.5% in the partition and 2.5% in the top, bumps at most 40 um apart per rail.
+     - sign-off ir at both levels
+   * - DR-11
+     - serious
+     - The locked cell counts were twice the estimates, so the size check allowed three times the
+       estimate.
+     - 34,667 and 16,000 cells, so the check's bar is twice the estimate.
+     - sign-off size at both levels
+   * - DR-12
+     - minor
+     - An ICG driving a 25 fF SRAM clock pin gives 100 to 200 ps of slew against the 60 ps limit.
+     - The SRAM clock gates are sized or buffered.
+     - sign-off clocks at the partition
+   * - DR-13
+     - minor
+     - An outline sized from the plain netlist starts at about 56% after the scan swap.
+     - The outline counts the scan-swapped netlist, 84 x 126 um, and the die is 752 um wide.
+     - floorplan check in CI
+   * - DR-14
+     - minor
+     - With profiles on at TRACK_BINS = 24, a 32-bin window of 5 pulses drops about two reports a
+       frame.
+     - The specification gives the shortest frame without dropped reports, and drops are counted.
+     - bench run streams
+   * - DR-15
+     - serious
+     - After a clk_core reset or a late enable the timebase either never started or took a beat in
+       mid-pulse as word 0.
+     - STATUS shows armed. The front end starts only after armed, and the timebase waits for an
+       idle cycle.
+     - bench run resets, bench run framing
+   * - DR-16
+     - serious
+     - A new pulses per frame left a background scaled for the old pulse count, so every bin showed
+       a false foreground until it settled.
+     - Any framing change (enable, window, pulses) re-arms the timebase and restarts at frame 0 with
+       ``tb_restart``, which reloads the background.
+     - bench run framing
+   * - DR-17
+     - serious
+     - The initialising frame could be dropped by overrun, and the channel then detected against a
+       background that was never written.
+     - The initialisation state advances only with completed dumps.
+     - model tests, bench run overrun
+   * - DR-18
+     - serious
+     - The timebase and a partition could latch different window lengths when a set arrived between
+       their two latches.
+     - The window length travels with each beat (``tb_window``) through the same pipeline.
+     - bench run framing
+   * - DR-19
+     - serious
+     - An AHB access in the first cycle after ``hresetn`` was lost while the register file's reset
+       pipeline was still active.
+     - The address phase is held in flops without reset, and ``hreadyout`` stays low until the
+       access is served.
+     - bench run resets (an access in the first cycle after each reset)
+   * - DR-20
+     - serious
+     - The all-ones write mask registers are constant, so synthesis would remove them, and the ECO
+       would then need new flops on a frozen clock tree.
+     - They are kept through synthesis and checked in the base netlist, and the ECO drives their D
+       inputs from the crossing flags.
+     - base netlist check, ECO equivalence
+
+The review also noted that event counters kept in hclk would miss events from
+frames that overrun every 8 cycles, so the counters count in clk_core and reach
+hclk as snapshots.

@@ -1,0 +1,112 @@
+===============================
+Cerussite-FPT integration notes
+===============================
+
+``fpt_top`` is a hard block of 752 x 155 um that sits in a die corner against
+the receiver's ADC strip. All its signal pins are on the south edge, where the
+sample bus arrives from the front end and the fabric's route comes in. It holds
+eight ``fpt_channel`` partitions, each a hard macro of its own, and the register
+file, timebase, sample distribution and report collector in a spine along the
+south edge.
+
+Views
+=====
+
+Each level is delivered with GDS, LEF, Liberty timing views at the slow and fast
+corners, the netlist, SPEF and the SDC of each mode. ``fpt_channel`` appears
+inside ``fpt_top`` only, so the chip sees one block. The SRAM macro
+(``fakeregfile_128x64``) has a typical-only timing view, so every timing figure
+that involves it is an estimate, and its views are taken with a 10% derate.
+
+Both revisions are delivered: the base design and the ECO revision, which holds
+the background under a detected target. They have identical pins, outline, clock
+tree and macros.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Clock
+     - Frequency
+     - Notes
+   * - ``clk_core``
+     - 1.125 GHz
+     - from the ADC front end. Setup uncertainty 27 ps, hold 8 ps. The pin is between channel 3's
+       and channel 4's sample pins.
+   * - ``hclk``
+     - 400 MHz
+     - fabric clock, asynchronous to clk_core. Setup uncertainty 75 ps, hold 8 ps.
+   * - shift
+     - 100 MHz
+     - both clock ports in scan shift
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Interface
+     - Budget outside the block
+   * - ``smp_*``
+     - 320 ps input delay on clk_core (adjacent neighbour)
+   * - ``m_axis_*``
+     - 400 ps input and output delay on clk_core
+   * - AHB-Lite
+     - 1.25 ns input and output delay on hclk
+
+Resets
+======
+
+``rst_core_n`` and ``hresetn`` are active low and may be asserted
+asynchronously. The block releases each through its own synchronizer. Each reset
+must be held for at least its minimum length, with both clocks running, so that
+the synchronizer, the reset pipeline and the settings handshake are cleared. The
+lengths are given in the *Cerussite-FPT specification*, section "Figures from the
+RTL". Either reset can be applied alone. ``rst_core_n`` alone keeps the settings
+and sends them again, and ``hresetn`` alone returns the registers to their reset
+values, which disables the channels. In ``test_mode`` the synchronizers are
+bypassed and the reset pins act directly.
+
+Front end
+=========
+
+The sample bus carries no marker, so the block counts beats from the start of a
+burst. The front end must keep to these rules:
+
+- start a burst only after software has read STATUS.armed = 1,
+- hold ``smp_valid`` low for at least one clk_core cycle before every burst,
+- restart its burst after every clk_core reset,
+- send the beats of each pulse in order, two bins per beat, with any number of
+  stall cycles in between.
+
+A change of window length, pulses per frame or the global enable re-arms the
+timebase, so the front end must then restart its burst in the same way.
+
+Software sets WINDOW, PULSES, CH_CONFIG, CH_ENABLE and PROFILE, then sets
+CONTROL.enable and waits for STATUS.armed before it starts the front end. The
+first two reports of each channel are learning reports without a detection.
+
+Report stream
+=============
+
+``m_axis_*`` is a 64-bit AXI4-Stream. A packet cut by a clk_core reset ends
+without ``tlast``, and the receiver must discard it. To avoid dropped reports the
+receiver must take the stream at the rate given in the *Cerussite-FPT
+specification*, section "Budgets", and drops are counted in CH_DROPS.
+
+Power
+=====
+
+The supply pins are VDD and VSS on M9. The block's M8 and M9 mesh must be fed at
+points at most 40 um apart on each rail, and its static drop from those points is
+at most 2.5% of the supply, with 0.5% more inside each partition. The analysis
+takes 4 mW for each of the 48 SRAM macros and the logic power of the workload
+run.
+
+Layers
+======
+
+The partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the
+block's power mesh, so the chip must not route signals over the block on them.

@@ -1,0 +1,863 @@
+===========================
+Cerussite-FPT specification
+===========================
+
+Cerussite-FPT tracks the first path of the echo in each of the eight receive
+channels of our UWB radar and ranging sensor. Every clk_core cycle (1.125 GHz)
+the ADC front end delivers two 10-bit samples per channel. We integrate the
+pulses of a frame into up to 512 range bins, remove the static background, find
+the first bin whose magnitude crosses an adaptive threshold and refine the delay
+of that leading edge to 1/64 bin with an early-late tracking loop. Each channel
+sends one report per frame on a 64-bit AXI4-Stream, optionally followed by the
+magnitudes around the crossing. Software sets the design up over AHB-Lite.
+
+The design is built in ASAP7 with OpenROAD-flow-scripts. Each channel is one
+hardened partition, ``fpt_channel``, placed eight times in the top level
+``fpt_top``. The whole design has about 220,000 placed cells and 48 SRAM macros.
+
+Terms
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Term
+     - Meaning
+   * - bin
+     - One range cell, one sample per pulse. Bin b of a pulse is sample b.
+   * - window, W
+     - The bins of a pulse, W = 16 x (window_code + 1), so 16 to 512 bins.
+   * - beat
+     - One valid clk_core cycle on the sample bus. Beat w of a pulse carries bins 2w and 2w+1 of every
+       channel, so a pulse is W/2 beats.
+   * - pulses, P
+     - Pulses per frame, P = pulses_code + 1, so 1 to 65,536.
+   * - frame
+     - P pulses integrated into one set of W sums, followed by one dump and one report per channel.
+   * - k
+     - Background step. The background moves by 1/2^k of the foreground in each frame (k = 0 to 15).
+   * - scale
+     - Threshold factor, 8 bits unsigned with 4 fraction bits (0x10 is 1.0).
+   * - TRACK_BINS
+     - Bins in the captured window around the crossing, a parameter of ``fpt_channel``
+       (12, 16, 20 or 24, default 16).
+
+Data flow
+=========
+
+The sample bus enters at the south edge. ``sample_distribution`` registers it at
+the pins and sends each channel's 20 bits straight north into its partition,
+together with the beat's timebase tags from ``pulse_timebase``. Each partition
+integrates its frame into one SRAM bank while it dumps the previous frame from
+the other bank, and forms one report packet per frame. The packets travel east
+along the spine through a chain of eight ``collector_stage`` merges to
+``stream_output`` at the pins. The AHB-Lite register file runs on hclk, and
+``config_sync`` carries its settings to clk_core.
+
+::
+
+   smp_data, smp_valid
+     -> sample_distribution (pin registers, equal-latency pipelines, tb_* tags)
+     -> fpt_channel x 8 (accumulate, dump, threshold, track, report)
+     -> collector_stage 0 .. 7 (whole packets, west to east)
+     -> stream_output -> m_axis_*
+
+   AHB-Lite -> ahb_regfile (hclk) -> config_sync -> pulse_timebase, cfg_* (clk_core)
+   status and event counters (clk_core) -> snapshots -> ahb_regfile
+
+Channel partition
+=================
+
+Memories
+--------
+
+Each channel holds six ``fakeregfile_128x64`` macros (128 words of 64 bits, one
+read and one write port, bit write mask) behind the ``regfile_128x64`` wrapper.
+A word holds two 32-bit bins, bin 2w in bits 31:0. Beat w goes to the even macro
+when w is even and to the odd macro when w is odd, at address w >> 1, so address
+a of a pair holds bins 4a to 4a+3. The background uses the same organisation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Instance
+     - Contents
+   * - ``u_acc0_even``, ``u_acc0_odd``
+     - accumulator bank 0, 32-bit two's complement sums
+   * - ``u_acc1_even``, ``u_acc1_odd``
+     - accumulator bank 1
+   * - ``u_bg_even``, ``u_bg_odd``
+     - background, 32-bit two's complement with 6 fraction bits
+
+Accumulation
+------------
+
+``pulse_integrator`` reads, adds and writes back two bins per beat. Pulse 0 of a
+frame writes the samples (sign-extended to 32 bits) and later pulses add to them,
+so a bank never needs clearing. A sum of 65,536 samples of 10 bits needs 26 bits,
+so the accumulator cannot overflow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Stage
+     - Work
+   * - A0
+     - input registers at the south edge, bank tag attached
+   * - A1
+     - read address and enable, registered beside the macros
+   * - A2
+     - read data registered beside the macro
+   * - A3
+     - two 32-bit adds, or the samples alone in pulse 0
+   * - A4
+     - write data, address and enable, registered beside the macro
+
+A 16-bin window rereads a word 8 beats later, so the read, add and write-back
+of a word must finish within 7 cycles. The loop from A1 to A4 takes 4 of them,
+and 3 remain for wire stages if the placement needs them. Only the same beat of
+a later pulse reads a word again, at least 8 cycles later, so a read and a write
+of one macro address never meet in one cycle.
+
+Each beat gets its bank tag at A0 and the tag travels with the address. The tag
+flips with the first beat of a frame if the previous frame was accepted, so the
+first words of frame N+1, which are in the pipeline while the last words of frame
+N are written, go to the right bank. The dump of a bank starts after the last
+write with its tag.
+
+Dump and clutter removal
+------------------------
+
+``clutter_filter`` reads the idle bank and the background at one pair address
+per cycle from all four macros, which is four bins per cycle, so the dump of W
+bins takes W/4 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Stage
+     - Work
+   * - D1
+     - address to the two bank macros and the two background macros
+   * - D2
+     - read data registered beside each macro
+   * - D3
+     - four 33-bit subtractions fg = (acc << 6) - bg
+   * - D4
+     - magnitudes, threshold compares and crossing flags registered, shifted foreground
+   * - D5
+     - new background, write data and ``wmask_in`` registered beside the background macros
+
+For each bin the foreground is fg = (acc << 6) - bg, a 33-bit signed value in
+1/64 LSB, and the magnitude is mag = \|fg\| >> 6, an integer below 2^26. The
+new background is
+
+   bg_new = bg + ((fg + r) >>> k), with r = 2^(k-1) for k >= 1 and r = 0 for k = 0,
+
+which rounds the step half up. Section `Arithmetic`_ gives the dead band and
+worked examples.
+
+The background write mask comes from four half-word mask registers at D5, one
+for each 32-bit half of each background word. They are all ones in the base
+design and are kept through synthesis so that the ECO revision can drive them
+(section `ECO revision`_).
+
+Initialisation
+--------------
+
+The background macros hold nothing valid until a frame has been written into
+them, so each channel steps through three states, advanced by completed dumps
+only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - State
+     - Dump
+     - Next
+   * - LOAD
+     - bg_new = acc << 6 for every bin, unmasked. Every magnitude is taken as 0, so the peak and the
+       window are 0 and no mean is formed. The tracker loop is cleared (tau 0, velocity 0, invalid).
+     - LEARN
+   * - LEARN
+     - normal background update, unmasked, and the first mean, so the threshold becomes valid.
+       No detection.
+     - DETECT
+   * - DETECT
+     - normal update, detection against the threshold of the previous completed dump, new mean
+     - DETECT
+
+A channel enters LOAD after ``rst_core_n``, when its latched enable goes from 0
+to 1, and with a frame that carries ``tb_restart``. The request is latched with
+the frame start and takes effect with the dump of the next accepted frame. A
+dump, tracker run or report of an earlier frame that is still in progress is not
+affected. A frame that is dropped by overrun does not advance the state, so the
+channel stays in LOAD until a LOAD dump has been completed.
+
+Threshold and first crossing
+----------------------------
+
+``adaptive_threshold`` sums the magnitudes of the W bins during every LEARN and
+DETECT dump. After the dump it forms
+
+   mean = floor(sum / W), thr = (mean x scale) >> 4
+
+with an iterative divider, using the scale latched with that frame. For example,
+a sum of 89 over 16 bins gives a mean of 5, which makes a threshold of 20 with
+the reset scale 0x40 (4.0) and (5 x 24) >> 4 = 7 with scale 0x18 (1.5). The result
+is the threshold of the next completed dump, so none of this is on the report
+path. In DETECT, bin b crosses when mag[b] > thr (strictly), and the first
+crossing c is the lowest crossing bin. The peak is the largest magnitude of the
+frame (0 in LOAD).
+
+Window capture
+--------------
+
+A window of TRACK_BINS magnitudes is captured around the first crossing, starting
+s = c - TRACK_BINS/4. Window bin j holds mag[s + j] when 0 <= s + j < W and 0
+otherwise. A dump without a detection (LOAD, LEARN, or DETECT with no crossing)
+gives a window of zeros.
+
+Tracker
+-------
+
+``early_late_tracker`` keeps tau_fine (19 bits unsigned, 9 integer and 10
+fraction bits, in bins), a velocity (16 bits signed, in 1/1024 bin per frame) and
+a valid flag. It runs once after each DETECT dump with a detection. Let m(x) be
+the window value of bin x.
+
+1. The bins that the loop needs follow from e = (tau_fine >> 4) - 32, the early
+   point tau - 1/2 in 1/64 bin: iE = floor(e / 64) and f = e mod 64. If the loop
+   is invalid, or iE < s, or iE + 2 > s + TRACK_BINS - 1, the loop restarts at
+   the crossing: tau_fine = c << 10, velocity 0, valid, restarted. iE and f are
+   then formed again, which gives iE = c - 1 and f = 32, and the run goes on
+   with step 2.
+2. E = m(iE) x (64 - f) + m(iE+1) x f and L = m(iE+1) x (64 - f) + m(iE+2) x f,
+   both unsigned and below 2^32.
+3. If E + L = 0 the loop holds (tau and velocity unchanged) and the report says
+   held.
+4. Otherwise q = (L - E) x 1024 / (L + E), truncated toward zero (-1024 to 1024),
+   velocity = clamp(velocity + (q >>> 3), -32768, 32767) and
+   tau_fine = clamp(tau_fine + (q >>> 1) + velocity, 0, 2^19 - 1), where >>> is
+   the arithmetic shift (floor).
+
+The reported tau is tau_fine >> 4 (9 integer and 6 fraction bits). The report is
+locked when it detected, did not restart and did not hold. A report without a
+detection leaves the loop alone and carries the current tau with locked 0.
+
+Sequencing
+----------
+
+``frame_sequencer`` latches the beat's tb_window, tb_restart and tb_frame and
+the channel settings (cfg_enable, cfg_profile_enable, cfg_shift, cfg_scale) with
+the first beat of a frame (tb_first_pulse and tb_word = 0) into the copy that
+belongs to the frame's bank. The dump, threshold, tracker and report of that
+frame use this copy, so a setting may change at any time without affecting a
+frame that has started.
+
+A frame with cfg_enable = 0 is ignored entirely (no writes, no report, no status
+pulse). A new frame start while a frame is open abandons the open frame.
+
+The frame ends with its last beat (tb_last_pulse and tb_word = W/2 - 1). It is
+accepted when the channel is idle, that is when no earlier accepted frame is
+still in drain, dump, threshold computation, tracker or report assembly (the
+busy set). Otherwise it is dropped: ``sts_overrun`` pulses, its bank is reused
+for the next frame and nothing else changes, while the timebase still consumes
+its frame number. A frame therefore never overruns when its length is at least
+the busy time,
+
+   P x W/2 >= busy(W, TRACK_BINS, profile enable)
+
+in cycles at full rate. The busy time depends only on the channel's own work,
+never on the stream, because a report that finds no room in ``report_fifo`` is
+dropped and not waited for. The figures are in section `Figures from the RTL`_.
+
+Report packet
+-------------
+
+Every accepted frame of an enabled channel forms one packet, also in LOAD and
+LEARN (with detected 0). Reports of one channel leave in frame order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Word
+     - Bits
+     - Field
+   * - header 0
+     - 8:0
+     - first crossing bin c (0 without a detection)
+   * -
+     - 9
+     - detected
+   * -
+     - 10
+     - locked
+   * -
+     - 11
+     - restarted
+   * -
+     - 12
+     - held
+   * -
+     - 13
+     - profile words follow (latched cfg_profile_enable)
+   * -
+     - 14
+     - learning (the dump ran in LOAD or LEARN)
+   * -
+     - 30:16
+     - tau, 9 integer and 6 fraction bits
+   * -
+     - 47:32
+     - frame number (latched tb_frame)
+   * -
+     - 63:61
+     - channel number, 0 from the partition, written by the collector
+   * -
+     - 15, 31, 60:48
+     - 0
+   * - header 1
+     - 31:0
+     - threshold used by this dump (0 unless DETECT)
+   * -
+     - 63:32
+     - peak magnitude
+   * - profile j
+     - 63:0
+     - window bin 2j in bits 31:0 and bin 2j+1 in bits 63:32, zero-extended, for j = 0 to
+       TRACK_BINS/2 - 1, only with the profile bit
+
+``rpt_tlast`` marks the final word of a packet.
+
+Report FIFO and credits
+-----------------------
+
+``report_fifo`` holds at least one whole packet (2 + TRACK_BINS/2 words). The
+sequencer pushes a packet only when it fits, else it drops the packet and pulses
+``sts_report_drop``. ``sts_frame_done`` pulses for every packet formed, sent or
+dropped, and ``sts_locked`` holds the locked bit of the last packet formed.
+
+Every partition port is registered inside the partition and again in the top,
+so a ready signal would be four cycles late. The FIFO therefore sends against
+credits. It starts with 8 credits after reset, spends one for each word and gets
+one back with each ``rpt_credit`` pulse. The collector stage has an 8-word input
+buffer per channel and returns a credit for each word that it forwards.
+
+Top level
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Work
+   * - ``ahb_regfile``
+     - AHB-Lite slave on hclk with the settings and the status
+   * - ``config_sync``
+     - transfer of the settings to clk_core, status and counter snapshots back
+   * - ``pulse_timebase``
+     - beats counted into words, pulses and frames, with the armed rule
+   * - ``sample_distribution``
+     - pin registers and equal-latency pipelines to every partition
+   * - ``report_collector``
+     - eight ``collector_stage`` merges along the spine and ``stream_output`` at the pins
+   * - ``reset_sync``, ``bit_sync``
+     - synchronizer wrappers
+
+Register file
+-------------
+
+The register map, the access rules and the responses are given in the
+*Cerussite-FPT interface*, section "Registers". The settings are the global
+enable, window_code, pulses_code, and for each channel its enable, profile
+enable, k and scale. The event counters (reports formed, overruns, report drops)
+count in clk_core, where the events are, and are read in hclk as snapshots.
+
+Settings transfer
+-----------------
+
+A write never waits for clk_core. It updates the register and marks the set
+dirty. When the set is dirty and no transfer is in flight, ``config_sync``
+copies all settings into a hold register, clears dirty and sends the copy to
+clk_core with a request and acknowledge handshake. A write during the transfer
+marks the set dirty again, so another transfer follows. The clk_core side
+therefore sees whole sets only, and the last set it receives equals the
+registers.
+
+While clk_core is in reset the handshake stays idle, and STATUS shows the
+transfer pending and the clk_core domain in reset. After ``rst_core_n`` ends,
+the whole set is sent again without a write. After ``hresetn`` alone the reset
+values are sent, so the timebase abandons the frame in progress and stops, and
+every channel is disabled.
+
+Timebase
+--------
+
+The sample bus has no start-of-pulse marker, so ``pulse_timebase`` decides where
+word 0 of a frame is. It has three states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - State
+     - Behaviour
+   * - DISABLED
+     - global enable 0, or after ``rst_core_n`` until the settings have arrived again. Beats are
+       ignored.
+   * - ARMED
+     - beats are ignored until one clk_core cycle with ``smp_valid`` low has been seen. The next
+       valid beat is word 0 of pulse 0 of frame 0, and the state becomes RUNNING.
+   * - RUNNING
+     - valid beats advance the word (0 to W/2 - 1), then the pulse (0 to P - 1), then the frame
+       number (wrapping at 65,536). Cycles with ``smp_valid`` low are stalls.
+
+The timebase compares each delivered set with the framing that it applies
+(global enable, window_code, pulses_code). When any of them differs, the frame in
+progress is abandoned without a report or a count, and the timebase goes to
+ARMED, or to DISABLED with the enable off. Every beat of frame 0 after entering
+RUNNING carries ``tb_restart``, which puts every enabled channel into LOAD. A
+change of the channel settings never disturbs the framing.
+
+STATUS shows ARMED and RUNNING. The front end must begin its burst only after
+software has seen armed, and must begin every burst after an idle cycle
+(*Cerussite-FPT integration notes*, section "Front end").
+
+Sample distribution
+-------------------
+
+The pin registers sit at the south edge under each channel. The beats and their
+tags (tb_word, tb_first_pulse, tb_last_pulse, tb_window, tb_restart, tb_frame)
+reach all eight partitions through pipelines of equal length, so the
+partitions run in lock step. The window length travels with each beat as
+tb_window, so the timebase and the partitions can never use different window
+lengths for one beat. The channel settings ``cfg_*`` are delivered through a
+pipeline of the same length as the beats, so the partitions latch for a frame the
+set that the timebase had when it issued the frame's first beat.
+
+Collector and stream
+--------------------
+
+The collector is a chain from channel 0 in the west to the stream pins in the
+east, which keeps one 64-bit bus along the spine. Stage c merges whole packets
+from upstream (channels 0 to c-1) with its own channel's. When both have a
+packet waiting it sends at most c upstream packets between two of its own, so
+under saturation every channel gets one eighth of the stream. Stage c writes c
+into bits 63:61 of its own channel's header 0. Each stage ends in a register
+slice, and ``stream_output`` registers ``m_axis_*`` at the pins with a skid
+buffer. Packets are never interleaved.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Clock
+     - Period
+     - Use
+   * - clk_core
+     - 888.8 ps (1.125 GHz)
+     - samples, timebase, partitions, collector, stream, counters. Setup uncertainty 27 ps,
+       hold 8 ps.
+   * - hclk
+     - 2.5 ns (400 MHz)
+     - register file and the hclk side of ``config_sync``. Setup uncertainty 75 ps, hold 8 ps.
+   * - shift
+     - 10 ns (100 MHz)
+     - both clock ports in scan shift
+
+clk_core and hclk are asynchronous. Signals cross between them only through
+``config_sync`` (settings one way, status and counter snapshots the other, each
+as a hold register with a request and acknowledge handshake) and through
+``bit_sync`` for single status bits. The data of a hold register is stable for
+at least two destination cycles before its request is seen, so every crossing is
+bounded in the SDC by ``set_max_delay -ignore_clock_latency`` of one clk_core
+period, with its hold check removed.
+
+Resets
+======
+
+``rst_core_n`` and ``hresetn`` are active low and asserted asynchronously at the
+pins. Each is released through a ``reset_sync`` (two flops and a pipeline) in the
+top and pipelined to its users, where every other flop has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. In ``test_mode`` the
+synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Clears
+     - Survives and what follows
+   * - rst_core_n alone
+     - timebase, partitions (state LOAD, tracker cleared, credits back to 8), collector, stream output,
+       event counters, the clk_core side of ``config_sync``
+     - all settings in hclk. They are sent again without a write, then the timebase arms (with the
+       global enable set) and waits for an idle cycle.
+   * - hresetn alone
+     - register file (reset values), the hclk side of ``config_sync``, the counter snapshots
+     - clk_core state and event counters. The reset values are sent, so the timebase abandons its
+       frame and stops, and every channel is disabled.
+   * - both
+     - everything
+     - as after power-up
+
+No port accepts a transfer while the logic behind it is in reset: beats are
+ignored, ``m_axis_tvalid`` is low and ``hreadyout`` is high with no access taken.
+Each reset must be held for at least its minimum length, which covers its
+synchronizer, its reset pipeline and the handshake of ``config_sync`` in both
+clocks. The lengths are in section `Figures from the RTL`_.
+
+Test
+====
+
+Scan is full. After synthesis the flops are swapped to SDFH scan cells and
+stitched by location with our own odb scripts, because scan_replace does not
+work on ASAP7 and SDFH has only a QN output. Each partition has four clk_core
+chains. Top chains 0 to 7 run through the top's flops near channel c and then its
+four partition chains, chain 8 holds the other clk_core flops and chain 9 the
+hclk flops.
+
+Clock gates are ICG cells behind ``clock_gate``, with the test enable on
+``scan_en``. The two gates on each SRAM's clock pins drive 25 fF, so they are
+sized or followed by a buffer to meet the 60 ps clock slew limit. The SRAM read
+and write enables are held off while ``scan_en`` is high, so shift does not
+disturb the memories.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition core is 84 x 126 um. The starting utilization of 52% counts the
+scan-swapped netlist and the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area
+   * - cells after the scan swap (26,000 cells)
+     - about 3,800 um2
+   * - six macros of 8.36 x 33.6 um
+     - 1,685 um2
+   * - total at 52%
+     - 10,550 um2 of core
+   * - chosen core, 84 x 126 um
+     - 10,584 um2, 51.8%
+
+Scan flops are about 12% larger than plain ones, so an outline sized from the
+plain netlist would start at about 56%.
+
+The macros stand in two columns flush with the west and east edges, the even
+macros in the west column mirrored (MY) and the odd ones in the east column
+(R0), so all their pins face the central channel. From south to north the rows
+are ``acc0``, ``bg``, ``acc1``, so each bank is next to the background for the
+dump. Three rows with 2 um halos take 3 x 33.6 + 2 x 2 = 104.8 um, flush with the
+north edge, which leaves a 21.2 um band in the south. The central channel is
+84 - 2 x 8.36 - 2 x 2 = 63.3 um wide. The integrator, clutter and threshold logic
+fill the central channel between the macros, and the sequencer, tracker and
+report FIFO sit in the south band behind the ports. The free area for cells is
+about 8,400 um2, so their own density is about 45%.
+
+The partition has 150 signal pins, all on the south edge (76 inputs, 74
+outputs). On M5 at 0.4 um spacing (about eight tracks) they take 60 um of the
+84 um edge, which leaves room between the pins for the M5 straps. From west to
+east the groups are ``smp_*``, ``tb_*``, ``cfg_*``, ``clk_core`` and
+``rst_core_n``, ``sts_*``, ``rpt_*`` and the scan pins, so the report bus is on
+the side of the next collector stage.
+
+Top
+---
+
+The eight partitions stand unrotated in one row, channel 0 in the west, with
+10 um channels between them. Below them runs the spine, which holds all top
+logic. Each channel's sample pins lie under its partition, and the fabric pins
+lie east of the sample bus, so the collector's output stage and the register
+file sit at the east end of the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Size
+     - Derivation
+   * - width 752 um
+     - 8 x 84 + 7 x 10 = 742 um of partitions, and a 5 um margin at the west and east edges
+   * - height 155 um
+     - 5 um margin at the north, 126 um of partitions, 22 um of spine and 2 um at the south edge
+       for pin access
+
+The spine height follows from its wiring. At the east end of channel 7 about 250
+wires run along the spine: the collector bus (66), the timebase tags and
+``smp_valid`` (33), the channel settings (8 x 14 = 112), the status bits (32) and
+scan and reset. M4 and M6 give 1/0.048 + 1/0.064 = 36 tracks per um, and with half
+of them kept for power and local wiring the bus needs 250 / 18 = 14 um. We add the
+rows for the collector stages, which sit under their partitions, and keep the
+spine at 22 um. The top's 12,000 cells (about 1,900 um2) then fill the spine to
+about 12% on average, with the dense part at the east end.
+
+The top has 340 signal pins on the south edge: 160 of ``smp_data`` in lane order
+(channel 0 at the west end, LSB first), then ``smp_valid``, the stream (67), the
+AHB-Lite port (86), ``hclk`` and ``hresetn``, and the scan pins (22).
+``clk_core`` and ``rst_core_n`` sit between channel 3's and channel 4's sample
+pins, at the middle of the clock trunk. The 20 sample pins of a channel need only
+a few um of its 84 um, and the 178 pins east of the sample bus take 43 um at
+0.24 um spacing (five M5 tracks), within the east half of channel 7's span and
+the margin.
+
+Power
+-----
+
+A partition uses M1 and M2 rails, M5 and M6 straps, straps over the macros' M4
+pins, and supply pins (VDD, VSS) on M6. The top adds an M8 and M9 mesh over the
+whole die, joined to the partitions' M6 pins with vias through M7. The supply is
+modelled by bumps at most 40 um apart on each rail, feeding the straps under each
+bump.
+
+The static drop of 3% per rail is shared between the levels, 0.5% (3.2 mV at
+0.63 V) inside a partition and 2.5% (15.8 mV) in the top, because their drops
+add. The SRAMs alone draw 6 x 4 mW = 24 mW, or 38 mA, in each partition, about
+2.3 W/mm2 over its 10,584 um2, and 305 mA for all eight. The M8 and M9 straps are
+sized for that density, with the logic's share taken from the workload run's
+activity. The strap pitches are set in the power grid scripts from the IR run.
+
+Clock tree
+----------
+
+In the top, a trunk runs along the spine from the central ``clk_core`` pin to
+the eight partition clock ports and the spine's own leaves, balanced against each
+partition's insertion delay from its timing view. hclk serves only the east end.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure
+   * - clock period
+     - 888.8 ps less 27 ps uncertainty is 861.8 ps. With the 5% derate on data and clock paths,
+       a scan flop (about 70 ps from clock to output, 40 ps setup at SS) and about 10 ps of clock
+       derate, about 700 ps remain for logic, or 20 to 25 LVT gate levels.
+   * - SRAM read
+     - 218 ps typical-only view, 240 ps with its 10% derate, straight into a flop beside the macro
+   * - accumulator loop
+     - 4 of 7 cycles (section `Accumulation`_)
+   * - report latency, 512 bins
+     - 3 in + 5 drain + 2 swap + 128 dump + 5 clutter + 40 tracker + 3 packet + 10 collector,
+       about 196 of 300 cycles
+   * - shortest frame without overrun
+     - P x W/2 >= busy time (section `Sequencing`_)
+   * - shortest frame without dropped reports
+     - with profiles on, 8 x (2 + TRACK_BINS/2) stream words per frame, 80 at TRACK_BINS = 16 and
+       112 at 24, plus the collector's gap between packets
+   * - cells
+     - 26,000 per partition at TRACK_BINS = 16, 12,000 in the top
+   * - static drop
+     - 0.5% in the partition, 2.5% in the top, at 4 mW per SRAM
+   * - SLVT
+     - at most 28% of the cells at each level
+
+Figures from the SRAM model are estimates, because its view is typical only.
+
+Figures from the RTL
+--------------------
+
+The rows below are filled in from the RTL by its authors and checked by the
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - minimum length of ``rst_core_n`` (clk_core cycles, with hclk running)
+     - to be filled from the RTL
+   * - minimum length of ``hresetn`` (hclk cycles, with clk_core running)
+     - to be filled from the RTL
+   * - settings transfer, last write to use in clk_core (cycles of each clock)
+     - to be filled from the RTL
+   * - counter snapshot age and STATUS delay (hclk cycles)
+     - to be filled from the RTL
+   * - wait cycles of the first access after ``hresetn``
+     - to be filled from the RTL
+   * - cycles from ``rst_core_n`` asserted until ``m_axis_tvalid`` is low
+     - to be filled from the RTL
+   * - busy time per window, profile off and on (cycles)
+     - to be filled from the RTL
+   * - shortest pulses per frame without overrun at full rate, per window
+     - to be filled from the RTL
+   * - tracker, start to done (cycles)
+     - to be filled from the RTL
+   * - report latency, last beat at the pins to first stream word (cycles)
+     - to be filled from the RTL
+   * - collector gap between packets (cycles)
+     - to be filled from the RTL
+
+Arithmetic
+==========
+
+Background fixed point
+----------------------
+
+The background keeps 6 fraction bits below 26 integer bits, so a step smaller
+than one LSB is kept. The step (fg + 2^(k-1)) >>> k rounds half up, so the
+background stops moving only while -2^(k-1) <= fg < 2^(k-1), in 1/64 LSB. That
+is a dead band of 2^(k-7) LSB of the frame sum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - k
+     - dead band (1/64 LSB)
+     - dead band (LSB of the sum)
+   * - 0
+     - none, bg_new = acc << 6
+     - 0
+   * - 1
+     - -1 <= fg < 1
+     - 1/64
+   * - 2
+     - -2 <= fg < 2
+     - 1/32
+   * - 3
+     - -4 <= fg < 4
+     - 1/16
+   * - 4
+     - -8 <= fg < 8
+     - 1/8
+   * - 5
+     - -16 <= fg < 16
+     - 1/4
+   * - 6
+     - -32 <= fg < 32
+     - 1/2
+   * - 7
+     - -64 <= fg < 64
+     - 1
+   * - 8
+     - -128 <= fg < 128
+     - 2
+   * - 9
+     - -256 <= fg < 256
+     - 4
+   * - 10
+     - -512 <= fg < 512
+     - 8
+   * - 11
+     - -1,024 <= fg < 1,024
+     - 16
+   * - 12
+     - -2,048 <= fg < 2,048
+     - 32
+   * - 13
+     - -4,096 <= fg < 4,096
+     - 64
+   * - 14
+     - -8,192 <= fg < 8,192
+     - 128
+   * - 15
+     - -16,384 <= fg < 16,384
+     - 256
+
+The magnitude keeps whole LSBs only, so up to k = 6 a settled bin shows a
+magnitude of 0.
+
+For example, at k = 15 a foreground of 16,383 gives a step of 0 and one of
+16,384 a step of 1. A new reflector of 100 LSB per pulse over 64 pulses is a sum
+of 6,400 LSB, or fg = 409,600, and moves the background by
+(409,600 + 16,384) >> 15 = 13 each frame, so it is learned with a time constant
+of about 2^15 frames. Without rounding and fraction bits it would never be
+learned at all.
+
+Worked frames
+-------------
+
+One channel at W = 16, P = 2, k = 4 and scale 0x40 (4.0). The sum of bin b is
+b + 3 plus the change listed. The same numbers are in the model's tests.
+
+1. Frame 0 (LOAD) has no change. The background becomes (b + 3) x 64. The report
+   is header 0 = 0x6000 (learning, profile) and header 1 = 0.
+2. Frame 1 (LEARN) adds 10 in bin 5 and -20 in bin 9. Bin 5 has fg = 640 and mag
+   10, bin 9 has fg = -1280 and mag 20. The steps are (640 + 8) >>> 4 = 40 and
+   (-1280 + 8) >>> 4 = -80, so bg[5] = 552 and bg[9] = 688. The sum of
+   magnitudes is 30, the mean floor(30/16) = 1 and thr = (1 x 64) >> 4 = 4. The
+   peak is 20.
+3. Frame 2 (DETECT) adds 2, 50, 30 and 6 in bins 7 to 10. The magnitudes are 2,
+   50, 31 (fg = 2000) and 6. Bins 8, 9 and 10 are above 4, so c = 8, s = 4, and
+   the window is 0, 0, 0, 2, 50, 31, 6 and nine zeros. The mean is
+   floor(89/16) = 5, so the next threshold is 20.
+
+Tracker loop
+------------
+
+Frame 2 above restarts the loop at tau_fine = 8 << 10 = 8192. Then
+e = 512 - 32 = 480, iE = 7 and f = 32, so
+
+   E = 2 x 32 + 50 x 32 = 1664, L = 50 x 32 + 31 x 32 = 2592,
+
+q = trunc(928 x 1024 / 4256) = 223, the velocity becomes 223 >>> 3 = 27 and
+tau_fine = 8192 + 111 + 27 = 8330. The report carries tau = 8330 >> 4 = 520
+(8.125 bins), restarted and not locked. Its header 0 is 0x0000_0002_0208_2A08.
+
+In frame 3 the magnitudes of bins 8 and 9 are 51 and 39. Now e = 520 - 32 = 488,
+so iE = 7 and f = 40, all three bins lie in the window 4 to 19, and
+
+   E = 0 x 24 + 51 x 40 = 2040, L = 51 x 24 + 39 x 40 = 2784,
+
+q = trunc(744 x 1024 / 4824) = 157, the velocity is 27 + 19 = 46 and
+tau_fine = 8330 + 78 + 46 = 8454, or tau = 528 (8.25 bins), locked.
+
+If instead the crossing moves to bin 10 while bins 7 to 9 fall to 0, the needed
+bins still lie in the window 6 to 21, E + L = 0, and the loop holds. A crossing
+far enough away that iE leaves the window restarts the loop at the new crossing
+(with tau at bin 200 and a crossing at 206, s = 202 > iE = 199).
+
+ECO revision
+============
+
+Our in-cabin occupancy customer has not approved holding the background under a
+detected target, so the base revision ships without it and the next stepping
+carries it. In the revised design, a bin whose magnitude crosses the threshold
+in a DETECT dump keeps its old background, because its half of the background
+write is masked. LOAD and LEARN dumps stay unmasked in both revisions, otherwise
+a bin that starts above the threshold would never be learned.
+
+The change lies between existing registers. The crossing flags are registered at
+D4, and the D inputs of the four half-word mask registers at D5 become
+~(crossing flag and state DETECT) for their bin, with no new flop. The base
+netlist keeps these registers with their fanout, and it is checked for them
+before the ECO starts. The ECO is a patch to the RTL and a script on the routed partition
+database, with the clock tree, macros, top and partition pins frozen and at most
+200 cells added or moved per partition. Spare gates are placed among the clutter
+logic between the background macros after global placement.
+
+In the worked frames above, the revised design keeps bg[8] = 704, bg[9] = 688 and
+bg[10] = 832 after frame 2, where the base design writes 904, 813 and 856.
+
+Reference model
+===============
+
+The reference model in the model directory is bit-exact at frame level. It takes
+the settings and the samples of every pulse and gives every report word, with
+an option for the ECO revision and TRACK_BINS as a parameter. Cycle timing is not
+modelled, so the testbench tells it which frames a channel dropped and which
+reports found no FIFO room.
