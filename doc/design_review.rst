@@ -6,8 +6,9 @@ The plan was reviewed before any design work by reviewers who had no part in it
 and who had only the requirements and the plan. They worked concrete cases
 through it and reported each fault with a case that fails, and the plan was then
 fixed. DR-1 to DR-14 are their findings. DR-15 to DR-20 came up while the details
-of the plan were settled and were handled the same way. The bench runs named in
-the last column are runs of the top-level testbench.
+of the plan were settled, and DR-21 and DR-22 while the RTL was written. They
+were handled the same way. The bench runs in the last column are runs of the
+top-level testbench, named as in its case generator.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ the last column are runs of the top-level testbench.
      - Writes never wait. A dirty set is copied to a hold register and sent, and sent again if
        written meanwhile. The handshake idles while clk_core is in reset, and STATUS shows the
        transfer pending.
-     - bench run resets (writes and reads with ``rst_core_n`` held and with clk_core stopped)
+     - bench run reset_hold (writes and reads with ``rst_core_n`` held and with clk_core stopped)
    * - DR-2
      - serious
      - The background macros were never written before the first dump, so the foreground was
@@ -33,7 +34,7 @@ the last column are runs of the top-level testbench.
        stayed masked. A wider window brought in unwritten bins too.
      - LOAD, LEARN and DETECT states. The first dump writes the accumulator into the background,
        unmasked in both revisions, and detection starts with the third.
-     - bench run framing (enable, and 16 to 512 bins), four-state run
+     - bench runs control (enable) and settings (16 to 512 bins), four-state run
    * - DR-3
      - serious
      - Settings sampled at the start of frame N+1 were used by frame N's dump, so a change from 512 to
@@ -47,26 +48,26 @@ the last column are runs of the top-level testbench.
        every later pulse by 200 bins.
      - The timebase waits for an idle cycle before word 0, and the front end begins each burst after
        an idle cycle.
-     - bench run resets
+     - bench run reset_traffic
    * - DR-5
      - serious
      - The background step fg >>> k rounded down, so at k = 15 with 64 pulses a new 100 LSB
        reflector stayed foreground for ever.
      - Round half up, 6 fraction bits in the background word, dead band stated in the
        specification.
-     - model tests, bench run settings (steps at k = 0, 8 and 15)
+     - model tests, bench run clutter (steps at k = 0, 8 and 15)
    * - DR-6
      - serious
      - With ready registered on both sides of the partition boundary, up to 4 report words were in
        flight when a collector stage filled. They were lost, and a lost ``tlast`` hung the stream.
      - ``rpt_*`` runs on credits. The collector stage's buffer covers the round trip.
-     - bench run streams
+     - bench run backpressure
    * - DR-7
      - serious
      - The banks swapped after the last write of frame N, while frame N+1's first beats were already
        in the pipeline, so bins 0 to 3 were wrong in every back-to-back frame.
      - Each beat carries its bank tag from A0, and a dump waits for the last write with its tag.
-     - bench run workload (16 and 512 bins back to back)
+     - bench run banks (16 and 512 bins back to back)
    * - DR-8
      - serious
      - The restart check looked at a window around tau, not the captured window. With tau at bin 200
@@ -95,7 +96,7 @@ the last column are runs of the top-level testbench.
    * - DR-12
      - minor
      - An ICG driving a 25 fF SRAM clock pin gives 100 to 200 ps of slew against the 60 ps limit.
-     - The SRAM clock gates are sized or buffered.
+     - The SRAM clock gates use the x8 ICG cell, sized for the limit.
      - sign-off clocks at the partition
    * - DR-13
      - minor
@@ -107,21 +108,21 @@ the last column are runs of the top-level testbench.
      - With profiles on at TRACK_BINS = 24, a 32-bin window of 5 pulses drops about two reports a
        frame.
      - The specification gives the shortest frame without dropped reports, and drops are counted.
-     - bench run streams
+     - bench run overrun (that frame with eight profiles, and one pulse shorter)
    * - DR-15
      - serious
      - After a clk_core reset or a late enable the timebase either never started or took a beat in
        mid-pulse as word 0.
      - STATUS shows armed. The front end starts only after armed, and the timebase waits for an
        idle cycle.
-     - bench run resets, bench run framing
+     - bench runs reset_traffic and control
    * - DR-16
      - serious
      - A new pulses per frame left a background scaled for the old pulse count, so every bin showed
        a false foreground until it settled.
      - Any framing change (enable, window, pulses) re-arms the timebase and restarts at frame 0 with
        ``tb_restart``, which reloads the background.
-     - bench run framing
+     - bench run settings
    * - DR-17
      - serious
      - The initialising frame could be dropped by overrun, and the channel then detected against a
@@ -133,14 +134,17 @@ the last column are runs of the top-level testbench.
      - The timebase and a partition could latch different window lengths when a set arrived between
        their two latches.
      - The window length travels with each beat (``tb_window``) through the same pipeline.
-     - bench run framing
+     - bench run settings
    * - DR-19
      - serious
      - An AHB access in the first cycle after ``hresetn`` was lost while the register file's reset
-       pipeline was still active.
-     - The address phase is held in flops without reset, and ``hreadyout`` stays low until the
-       access is served.
-     - bench run resets (an access in the first cycle after each reset)
+       pipeline was still active. Holding ``hreadyout`` low until it was served does not work,
+       because ``hreadyout`` must be high in reset and the first edge after the release still looks
+       like reset behind a two-flop synchronizer.
+     - The hclk side leaves reset straight from its synchronizer, the address phase is held in
+       flops without reset, and a write takes priority over the synchronous reset, so the access is
+       served in its one data cycle without a wait state.
+     - bench runs reset_minimum and reset_traffic (an access in the first cycle after each reset)
    * - DR-20
      - serious
      - The all-ones write mask registers are constant, so synthesis would remove them, and the ECO
@@ -148,6 +152,22 @@ the last column are runs of the top-level testbench.
      - They are kept through synthesis and checked in the base netlist, and the ECO drives their D
        inputs from the crossing flags.
      - base netlist check, ECO equivalence
+   * - DR-21
+     - minor
+     - CONTROL written 0 and then 1 while a transfer was in flight reached clk_core as one set with
+       an unchanged framing, so the timebase did not re-arm.
+     - None in hardware, since merging writes is what keeps the bus from waiting. Software waits for
+       STATUS.pending = 0 between two framing writes that must both take effect.
+     - bench run settings (enable off and on with pending awaited between them)
+   * - DR-22
+     - minor
+     - The channel settings reach the partitions 1 to 4 cycles after clk_core takes them, so a set
+       that arrives just before a frame start applies to that frame in the eastern channels and to
+       the next one in the western channels.
+     - None. Each channel still latches one whole set, and for a frame that starts within the
+       transfer time of a write either set is correct in each channel.
+     - bench run settings, which writes channel settings in mid-frame only, so the split itself is
+       not exercised
 
 The review also noted that event counters kept in hclk would miss events from
 frames that overrun every 8 cycles, so the counters count in clk_core and reach

@@ -61,13 +61,14 @@ Resets
 
 ``rst_core_n`` and ``hresetn`` are active low and may be asserted
 asynchronously. The block releases each through its own synchronizer. Each reset
-must be held for at least its minimum length, with both clocks running, so that
-the synchronizer, the reset pipeline and the settings handshake are cleared. The
-lengths are given in the *Cerussite-FPT specification*, section "Figures from the
-RTL". Either reset can be applied alone. ``rst_core_n`` alone keeps the settings
-and sends them again, and ``hresetn`` alone returns the registers to their reset
-values, which disables the channels. In ``test_mode`` the synchronizers are
-bypassed and the reset pins act directly.
+must be held for at least its minimum length so that the synchronizer, the reset
+pipeline and the settings handshake are cleared. hclk must run during
+``rst_core_n``, while ``hresetn`` needs only hclk, and clk_core may then run or
+be held in reset. The lengths are given in the *Cerussite-FPT specification*,
+section "Figures from the RTL". Either reset can be applied alone.
+``rst_core_n`` alone keeps the settings and sends them again, and ``hresetn``
+alone returns the registers to their reset values, which disables the channels.
+In ``test_mode`` the synchronizers are bypassed and the reset pins act directly.
 
 Front end
 =========
@@ -85,8 +86,14 @@ A change of window length, pulses per frame or the global enable re-arms the
 timebase, so the front end must then restart its burst in the same way.
 
 Software sets WINDOW, PULSES, CH_CONFIG, CH_ENABLE and PROFILE, then sets
-CONTROL.enable and waits for STATUS.armed before it starts the front end. The
-first two reports of each channel are learning reports without a detection.
+CONTROL.enable, waits for STATUS.pending = 0 and polls STATUS.armed until it
+reads 1 before it starts the front end. To re-arm with unchanged framing it
+writes CONTROL 0, waits for STATUS.pending = 0 and writes CONTROL 1, because two
+writes that meet in one settings transfer cancel out. The first two reports of
+each channel are learning reports without a detection.
+
+Event counters and the armed, running and locked bits of STATUS read 0 after
+either reset until the first status snapshot has arrived.
 
 Report stream
 =============

@@ -188,7 +188,7 @@ AHB-Lite slave
 The slave takes an address phase at an hclk edge with ``hsel``, ``hready`` and
 ``htrans[1]`` high (NONSEQ or SEQ, each handled as a single transfer). IDLE and
 BUSY get an OKAY response without wait and have no effect. Every legal transfer
-completes with no wait state: ``hreadyout`` is high and ``hresp`` low in its data
+completes with no wait state. ``hreadyout`` is high and ``hresp`` low in its data
 phase, ``hwdata`` is taken at the end of a write's data phase, and ``hrdata`` is
 valid in a read's data phase. ``hrdata`` has no defined value outside a read's
 data phase.
@@ -196,7 +196,8 @@ data phase.
 An access with ``hsize`` other than 3'b010, with ``haddr[1:0]`` not zero, or to
 an offset not in the register map gets the two-cycle ERROR response
 (``hreadyout`` low and ``hresp`` high, then both high) and has no effect. A write
-to a read-only register is ignored with OKAY.
+to a read-only register is ignored with OKAY. The first cycle of an ERROR is the
+only one in which ``hreadyout`` is low, also around ``hresetn``.
 
 Registers
 =========
@@ -277,31 +278,40 @@ delivered set only when one of these three differs from what it runs with, so
 writing the current value again changes nothing. A change abandons the frame in
 progress (no report, no count), and the timebase goes to ARMED, or DISABLED with
 the global enable off. The next frame is frame 0, which reloads every enabled
-channel's background. Writes to CH_ENABLE, PROFILE and CH_CONFIG apply from each
-channel's next frame start and never disturb the framing. A channel whose enable
-goes from 0 to 1 reloads its background.
+channel's background. Writes made while a transfer is in flight reach clk_core
+as one set, so software must wait for STATUS.pending = 0 between two framing
+writes that must both take effect (for example CONTROL 0 and then 1 to re-arm).
 
-The STATUS bits reach hclk through synchronizers, each on its own, so a read can
-mix bits from neighbouring clk_core cycles (for example armed and running both 0
-for one read while the timebase starts). Bit 0 is set from the write that
-dirties the set until clk_core has acknowledged the last transfer. Bit 1 is set
-while the clk_core domain is in reset, as seen through its synchronizer. After
-``hresetn`` the register reads 0x1 plus the clk_core bits, because the reset
-values are then being sent.
+Writes to CH_ENABLE, PROFILE and CH_CONFIG apply from each channel's next frame
+start and never disturb the framing. A channel whose enable goes from 0 to 1
+reloads its background.
 
-The counters count in clk_core and are cleared by ``rst_core_n`` only. hclk reads
-a snapshot that is refreshed continuously. All 16 bits of a snapshot come from
-one clk_core cycle, so a read is never torn, and it lags the count by at most the
-snapshot age. The snapshots are cleared by ``hresetn``, so after ``hresetn`` alone
-the counters read 0 until the first new snapshot, which shows the counts that
-continued in clk_core.
+STATUS bit 0 (pending) is set from a write to any RW register until clk_core has
+taken a set that contains it, and also while the clk_core domain is in reset.
+Bit 1 is set while the clk_core domain is in reset, as seen through its
+synchronizer. Both are kept in hclk and are always current. Bits 2, 3 and 15:8
+come from the status snapshot, like the counters.
+
+The counters count in clk_core and are cleared by ``rst_core_n`` only. hclk
+reads a snapshot of the counters, the locked bits, armed and running, which is
+refreshed continuously. All its fields come from one clk_core cycle, so a read
+is never torn. The snapshot fields read 0 until a snapshot has arrived since the
+end of ``hresetn`` and since the clk_core domain left reset, so they read 0
+while clk_core is in reset as well. After ``hresetn`` alone, STATUS reads 0x1
+(0x3 with clk_core in reset) until the reset values have been sent, and the
+first new snapshot shows the counts that continued in clk_core.
+
+Because armed comes from the snapshot, it can still show the old state for one
+snapshot period after pending has read 0. Software waits for pending = 0 after a
+framing write and then polls armed until it reads 1.
 
 fpt_channel ports
 =================
 
 All ports are on the south edge and, except the scan pins, are timed against
-clk_core. Every input is registered inside the partition (stage A0) before use
-and every output comes straight from a flop.
+clk_core. Every functional input is registered inside the partition (stage A0)
+before use and every output comes straight from a flop. ``scan_en`` and
+``test_mode`` are static test controls and are used without a register.
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +435,14 @@ frame are constant except ``tb_word``, ``tb_first_pulse`` and ``tb_last_pulse``.
 The partition starts with 8 credits after reset, sends a word only while it holds
 a credit, and never holds more than 8. The top must return exactly one credit for
 each word that it has taken. A word sent and a credit returned in the same cycle
-leave the count unchanged.
+leave the count unchanged. ``rpt_credit`` is registered once inside the
+partition, so a credit returned in cycle n can be spent by a word on
+``rpt_tvalid`` in cycle n + 3 at the earliest.
+
+``rst_core_n`` is registered once inside the partition. A low of one cycle at the
+partition pin resets it completely, the units and the outputs are in reset from
+the third edge after the pin falls, and the first beat may arrive in the second
+cycle after the pin is high again.
 
 Where requests meet
 ===================
@@ -446,13 +463,15 @@ Where requests meet
        been acknowledged, another one carries the whole set. clk_core sees only whole sets, and may
        skip sets that were overtaken, but the last set it receives equals the registers.
    * - several framing writes within one transfer time
-     - They may arrive as one set and then cause one re-arm. Each delivered set that differs from
-       the running framing causes one re-arm.
+     - They can arrive as one set, which causes at most one re-arm. Each delivered set that differs
+       from the running framing causes one re-arm. Writes that together restore the running framing
+       (CONTROL 0 and then 1) cause none.
    * - channel settings arriving while a frame is open
      - The open frame keeps the settings latched at its start, and the new set applies from the
-       next frame start. Which frame is the first with the new set depends on the arrival cycle, so
-       for a frame that starts within the transfer time of the write either set is correct. A frame
-       never mixes two sets.
+       next frame start. The set reaches the partitions up to 3 cycles apart, so for a frame that
+       starts within the transfer time of the write, or within those cycles after it, either set is
+       correct in each channel, and channels may differ. A channel never mixes two sets in a
+       frame.
    * - framing and channel settings in one set
      - Frame 0 after the re-arm uses the new channel settings.
    * - reports of several channels ready together
@@ -460,9 +479,10 @@ Where requests meet
        their frame order. The order between channels is free, except that collector stage c sends at
        most c upstream packets between two of its own channel's when both are waiting.
    * - ``m_axis_tready`` low
-     - The word is held. The channels keep working, and a report that finds its FIFO without room for
-       the whole packet is dropped (CH_DROPS, and CH_FRAMES still counts it). No packet is ever cut by
-       backpressure, and backpressure never causes an overrun.
+     - The word is held. The channels keep working, and a report formed while the previous packet of
+       its channel has not yet left the partition's one-packet FIFO is dropped (CH_DROPS, and
+       CH_FRAMES still counts it). No packet is ever cut by backpressure, and backpressure never
+       causes an overrun.
    * - a frame ends while its channel is busy
      - The frame is dropped (CH_OVERRUNS). Its frame number is consumed, no report is formed and the
        channel's state does not change.
@@ -483,25 +503,25 @@ Where requests meet
      - The frame is lost. After the release the settings are sent again, the timebase arms and waits
        for an idle cycle, and the front end must restart its burst.
    * - ``hresetn`` during an AHB transfer
-     - The transfer is lost. While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is low and no
-       address phase is taken.
+     - The transfer is lost and the registers take their reset values. While ``hresetn`` is low,
+       ``hreadyout`` is high and ``hresp`` is low, and the master must drive IDLE as AHB-Lite
+       requires.
    * - first AHB access after ``hresetn``
-     - An address phase in the first hclk cycle after ``hresetn`` rises is taken. ``hreadyout`` stays
-       low in its data phase until the register file is out of reset, then the access completes
-       normally against the reset values.
+     - An address phase in the first hclk cycle after ``hresetn`` rises is served in its one data
+       cycle without a wait state, against the reset values. A write to a setting takes effect.
    * - first AHB access after ``rst_core_n`` alone
      - Served without wait. STATUS shows clk_core in reset until the release has passed its
-       synchronizer. Counters read the last snapshot taken before the reset until the first new
-       snapshot, which counts from 0.
+       synchronizer. The counters, armed, running and the locked bits read 0 until the first
+       snapshot after the release.
    * - first beat after ``rst_core_n``
      - Ignored until the settings have arrived again, the timebase is armed and it has seen an idle
        cycle.
    * - first report after either reset
      - None before a frame has completed. After ``rst_core_n`` every enabled channel starts in LOAD.
    * - a counter read while it counts
-     - Returns a snapshot with all 16 bits from one clk_core cycle, at most the snapshot age old,
-       modulo 2^16.
+     - Returns a snapshot with all 16 bits from one clk_core cycle, at most about two snapshot
+       periods old, modulo 2^16.
    * - a counter read while clk_core is in reset
-     - Returns the last snapshot taken before the reset.
+     - Returns 0.
    * - ``hready`` low while this slave is selected
      - No address phase is taken in that cycle.

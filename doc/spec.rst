@@ -58,7 +58,7 @@ along the spine through a chain of eight ``collector_stage`` merges to
 ::
 
    smp_data, smp_valid
-     -> sample_distribution (pin registers, equal-latency pipelines, tb_* tags)
+     -> sample_distribution (pin registers, equal-latency beat pipelines, tb_* tags)
      -> fpt_channel x 8 (accumulate, dump, threshold, track, report)
      -> collector_stage 0 .. 7 (whole packets, west to east)
      -> stream_output -> m_axis_*
@@ -162,9 +162,9 @@ which rounds the step half up. Section `Arithmetic`_ gives the dead band and
 worked examples.
 
 The background write mask comes from four half-word mask registers at D5, one
-for each 32-bit half of each background word. They are all ones in the base
-design and are kept through synthesis so that the ECO revision can drive them
-(section `ECO revision`_).
+for each 32-bit half of each background word. In the base design they are cleared
+by reset and load ones in every other cycle. They are kept through synthesis so
+that the ECO revision can drive them (section `ECO revision`_).
 
 Initialisation
 --------------
@@ -241,14 +241,19 @@ the window value of bin x.
    both unsigned and below 2^32.
 3. If E + L = 0 the loop holds (tau and velocity unchanged) and the report says
    held.
-4. Otherwise q = (L - E) x 1024 / (L + E), truncated toward zero (-1024 to 1024),
-   velocity = clamp(velocity + (q >>> 3), -32768, 32767) and
+4. Otherwise q = (L - E) x 1024 / (L + E), truncated toward zero (-1024 to 1024).
+   The velocity is updated first, velocity = clamp(velocity + (q >>> 3), -32768,
+   32767), and the new velocity then moves tau,
    tau_fine = clamp(tau_fine + (q >>> 1) + velocity, 0, 2^19 - 1), where >>> is
    the arithmetic shift (floor).
 
-The reported tau is tau_fine >> 4 (9 integer and 6 fraction bits). The report is
-locked when it detected, did not restart and did not hold. A report without a
-detection leaves the loop alone and carries the current tau with locked 0.
+The discriminator q is positive when the late point sees more energy than the
+early one, that is when the edge lies later than tau, so tau always moves toward
+the edge. The reported tau is tau_fine >> 4 (9 integer and 6 fraction bits). The
+report is locked when it detected, did not restart and did not hold. A report
+without a detection leaves the loop alone and carries the current tau with
+restarted, held and locked all 0. The tracker takes the same number of cycles
+whether or not the dump detected anything.
 
 Sequencing
 ----------
@@ -266,16 +271,19 @@ pulse). A new frame start while a frame is open abandons the open frame.
 The frame ends with its last beat (tb_last_pulse and tb_word = W/2 - 1). It is
 accepted when the channel is idle, that is when no earlier accepted frame is
 still in drain, dump, threshold computation, tracker or report assembly (the
-busy set). Otherwise it is dropped: ``sts_overrun`` pulses, its bank is reused
+busy set). Otherwise it is dropped. ``sts_overrun`` pulses, its bank is reused
 for the next frame and nothing else changes, while the timebase still consumes
-its frame number. A frame therefore never overruns when its length is at least
-the busy time,
+its frame number.
 
-   P x W/2 >= busy(W, TRACK_BINS, profile enable)
+The busy set lasts a fixed busy time B after the end beat of an accepted frame.
+An end beat that reaches the partition B or more cycles after the end beat of
+the last accepted frame is accepted, so at full rate a frame never overruns when
 
-in cycles at full rate. The busy time depends only on the channel's own work,
-never on the stream, because a report that finds no room in ``report_fifo`` is
-dropped and not waited for. The figures are in section `Figures from the RTL`_.
+   P x W/2 >= B(W, TRACK_BINS, profile enable).
+
+B depends only on the channel's own work, never on the stream, because a report
+that finds no room in ``report_fifo`` is dropped and not waited for. Its values
+are in section `Figures from the RTL`_.
 
 Report packet
 -------------
@@ -339,16 +347,19 @@ LEARN (with detected 0). Reports of one channel leave in frame order.
 Report FIFO and credits
 -----------------------
 
-``report_fifo`` holds at least one whole packet (2 + TRACK_BINS/2 words). The
-sequencer pushes a packet only when it fits, else it drops the packet and pulses
-``sts_report_drop``. ``sts_frame_done`` pulses for every packet formed, sent or
-dropped, and ``sts_locked`` holds the locked bit of the last packet formed.
+``report_fifo`` holds exactly one packet of the longest kind (2 + TRACK_BINS/2
+words). The sequencer pushes a report only when the previous packet has left the
+FIFO completely, so a report that is formed while any word of the previous one
+is still waiting is dropped and ``sts_report_drop`` pulses. ``sts_frame_done``
+pulses for every packet formed, sent or dropped, and ``sts_locked`` holds the
+locked bit of the last packet formed.
 
-Every partition port is registered inside the partition and again in the top,
-so a ready signal would be four cycles late. The FIFO therefore sends against
-credits. It starts with 8 credits after reset, spends one for each word and gets
-one back with each ``rpt_credit`` pulse. The collector stage has an 8-word input
-buffer per channel and returns a credit for each word that it forwards.
+Every functional partition port is registered inside the partition and again in
+the top, so a ready signal would be four cycles late. The FIFO therefore sends
+against credits. It starts with 8 credits after reset, spends one for each word
+and gets one back with each ``rpt_credit`` pulse. The collector stage has an
+8-word input buffer per channel and returns a credit for each word that it
+forwards.
 
 Top level
 =========
@@ -366,7 +377,7 @@ Top level
    * - ``pulse_timebase``
      - beats counted into words, pulses and frames, with the armed rule
    * - ``sample_distribution``
-     - pin registers and equal-latency pipelines to every partition
+     - pin registers, equal-latency beat pipelines and the channel settings to every partition
    * - ``report_collector``
      - eight ``collector_stage`` merges along the spine and ``stream_output`` at the pins
    * - ``reset_sync``, ``bit_sync``
@@ -381,16 +392,31 @@ enable, window_code, pulses_code, and for each channel its enable, profile
 enable, k and scale. The event counters (reports formed, overruns, report drops)
 count in clk_core, where the events are, and are read in hclk as snapshots.
 
+A status handshake of its own runs continuously and copies the counters, the
+locked bits and the timebase state (armed, running) into an hclk snapshot, at
+the rate given in section `Figures from the RTL`_. The snapshot has no reset.
+Its fields read 0 until a snapshot has arrived since the end of ``hresetn`` and
+since the clk_core domain left reset, so they read 0 while clk_core is in reset
+too. STATUS bits 0 and 1 (pending and clk_core in reset) are kept in hclk and
+are always current.
+
 Settings transfer
 -----------------
 
 A write never waits for clk_core. It updates the register and marks the set
 dirty. When the set is dirty and no transfer is in flight, ``config_sync``
 copies all settings into a hold register, clears dirty and sends the copy to
-clk_core with a request and acknowledge handshake. A write during the transfer
-marks the set dirty again, so another transfer follows. The clk_core side
-therefore sees whole sets only, and the last set it receives equals the
-registers.
+clk_core with a four-phase request and acknowledge handshake. A write during the
+transfer marks the set dirty again, so another transfer follows. The clk_core
+side therefore sees whole sets only, and the last set it receives equals the
+registers. STATUS.pending reads 1 from the write until clk_core has taken a set
+that contains it.
+
+Note that writes made while a transfer is in flight travel together in the next
+set. The timebase compares a set with its running framing as a whole, so CONTROL
+written 0 and then 1 within one transfer reaches clk_core as an unchanged
+framing and does not re-arm the timebase. The *Cerussite-FPT interface*, section
+"Registers", gives the rule that software keeps to avoid this.
 
 While clk_core is in reset the handshake stays idle, and STATUS shows the
 transfer pending and the clk_core domain in reset. After ``rst_core_n`` ends,
@@ -427,21 +453,33 @@ ARMED, or to DISABLED with the enable off. Every beat of frame 0 after entering
 RUNNING carries ``tb_restart``, which puts every enabled channel into LOAD. A
 change of the channel settings never disturbs the framing.
 
-STATUS shows ARMED and RUNNING. The front end must begin its burst only after
-software has seen armed, and must begin every burst after an idle cycle
-(*Cerussite-FPT integration notes*, section "Front end").
+STATUS shows ARMED and RUNNING through the status snapshot. The front end must
+begin its burst only after software has seen armed, and must begin every burst
+after an idle cycle (*Cerussite-FPT integration notes*, section "Front end").
 
 Sample distribution
 -------------------
 
-The pin registers sit at the south edge under each channel. The beats and their
-tags (tb_word, tb_first_pulse, tb_last_pulse, tb_window, tb_restart, tb_frame)
-reach all eight partitions through pipelines of equal length, so the
-partitions run in lock step. The window length travels with each beat as
-tb_window, so the timebase and the partitions can never use different window
-lengths for one beat. The channel settings ``cfg_*`` are delivered through a
-pipeline of the same length as the beats, so the partitions latch for a frame the
-set that the timebase had when it issued the frame's first beat.
+The pin registers sit at the south edge under each channel. The timebase sits
+at the east end, and its tags (tb_word, tb_first_pulse, tb_last_pulse,
+tb_window, tb_restart, tb_frame) travel west through a register tree of a trunk,
+two halves and four quarters. Each channel's samples wait in a delay line of the
+same depth below its partition, so a beat reaches all eight partition ports 6
+cycles after the pins and the partitions run in lock step. The window length
+travels with each beat as tb_window, so the timebase and the partitions can never
+use different window lengths for one beat.
+
+The channel settings ``cfg_*`` take a shorter path, with one register for about
+every two partitions of distance from the east end, so they reach the partition
+ports 1 to 4 cycles after clk_core has taken a set, fewest at the east end. A
+set that re-arms the timebase always reaches every partition before the first
+beat of frame 0, because the timebase arms one cycle after it takes the set and
+needs an idle cycle before word 0, and word 0 then takes as many cycles to the
+partitions as the longest settings path. A set that changes only channel
+settings can arrive at some partitions before a frame start and at others after
+it, so for a frame that starts within those few cycles some channels use the old
+set and others the new one. Each channel still latches one whole set for the
+frame.
 
 Collector and stream
 --------------------
@@ -504,17 +542,33 @@ synchronizers are bypassed.
      - timebase, partitions (state LOAD, tracker cleared, credits back to 8), collector, stream output,
        event counters, the clk_core side of ``config_sync``
      - all settings in hclk. They are sent again without a write, then the timebase arms (with the
-       global enable set) and waits for an idle cycle.
+       global enable set) and waits for an idle cycle. The snapshot fields read 0 until the first
+       snapshot after the release.
    * - hresetn alone
-     - register file (reset values), the hclk side of ``config_sync``, the counter snapshots
+     - register file (reset values), the hclk side of ``config_sync``
      - clk_core state and event counters. The reset values are sent, so the timebase abandons its
-       frame and stops, and every channel is disabled.
+       frame and stops, and every channel is disabled. The snapshot fields read 0 until the first
+       snapshot after the release, which shows the counts kept in clk_core.
    * - both
      - everything
      - as after power-up
 
-No port accepts a transfer while the logic behind it is in reset: beats are
-ignored, ``m_axis_tvalid`` is low and ``hreadyout`` is high with no access taken.
+No port accepts a transfer while the logic behind it is in reset. Beats are
+ignored and ``m_axis_tvalid`` goes low a few cycles after ``rst_core_n`` falls
+(section `Figures from the RTL`_), so a packet on the stream is cut without
+``m_axis_tlast``.
+
+While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` low, and the
+master must drive IDLE as AHB-Lite requires.
+
+The hclk side is released straight from its synchronizer, so the register file
+is out of reset from the third hclk edge after ``hresetn`` rises. An access
+whose address phase comes at the first edge would still see the synchronous
+reset in its data phase. To avoid losing it, the address phase is captured in
+registers without reset and a write takes priority over the synchronous reset,
+so the access is served in its one data cycle without a wait state, against the
+reset values.
+
 Each reset must be held for at least its minimum length, which covers its
 synchronizer, its reset pipeline and the handshake of ``config_sync`` in both
 clocks. The lengths are in section `Figures from the RTL`_.
@@ -530,10 +584,16 @@ four partition chains, chain 8 holds the other clk_core flops and chain 9 the
 hclk flops.
 
 Clock gates are ICG cells behind ``clock_gate``, with the test enable on
-``scan_en``. The two gates on each SRAM's clock pins drive 25 fF, so they are
-sized or followed by a buffer to meet the 60 ps clock slew limit. The SRAM read
-and write enables are held off while ``scan_en`` is high, so shift does not
-disturb the memories.
+``scan_en``. The two gates on each SRAM's clock pins drive 25 fF, so they use
+the x8 cell to meet the 60 ps clock slew limit. In the top the wide register
+banks (the settings and status hold registers, the snapshot, the event counters
+and the collector's register slices) are gated the same way, with 110 gates in
+all. The SRAM read and write enables are held off while ``scan_en`` is high, so
+shift does not disturb the memories.
+
+``scan_en`` and ``test_mode`` are static test controls and reach the partitions
+without registers. In the RTL the partitions' ``scan_in`` is tied low and their
+``scan_out`` is left open, and both are connected when the chains are stitched.
 
 Floorplan
 =========
@@ -660,13 +720,12 @@ Budgets
    * - accumulator loop
      - 4 of 7 cycles (section `Accumulation`_)
    * - report latency, 512 bins
-     - 3 in + 5 drain + 2 swap + 128 dump + 5 clutter + 40 tracker + 3 packet + 10 collector,
-       about 196 of 300 cycles
+     - 185 to 192 of 300 cycles (section `Figures from the RTL`_)
    * - shortest frame without overrun
-     - P x W/2 >= busy time (section `Sequencing`_)
+     - P x W/2 >= B (section `Sequencing`_)
    * - shortest frame without dropped reports
      - with profiles on, 8 x (2 + TRACK_BINS/2) stream words per frame, 80 at TRACK_BINS = 16 and
-       112 at 24, plus the collector's gap between packets
+       112 at 24, because the collector leaves no gap between packets
    * - cells
      - 26,000 per partition at TRACK_BINS = 16, 12,000 in the top
    * - static drop
@@ -679,37 +738,151 @@ Figures from the SRAM model are estimates, because its view is typical only.
 Figures from the RTL
 --------------------
 
-The rows below are filled in from the RTL by its authors and checked by the
-testbench.
+The figures below follow from the RTL at the default TRACK_BINS = 16. Those
+marked measured are printed by the testbench, and those marked derived are
+counted from the pipeline and checked by the testbench only where a run depends
+on them. Cycle counts are in clk_core unless stated. The partition's cycle 0 is
+the cycle in which a frame's end beat is at the partition's input ports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 38 40 22
 
    * - Figure
      - Value
-   * - minimum length of ``rst_core_n`` (clk_core cycles, with hclk running)
-     - to be filled from the RTL
-   * - minimum length of ``hresetn`` (hclk cycles, with clk_core running)
-     - to be filled from the RTL
-   * - settings transfer, last write to use in clk_core (cycles of each clock)
-     - to be filled from the RTL
-   * - counter snapshot age and STATUS delay (hclk cycles)
-     - to be filled from the RTL
-   * - wait cycles of the first access after ``hresetn``
-     - to be filled from the RTL
-   * - cycles from ``rst_core_n`` asserted until ``m_axis_tvalid`` is low
-     - to be filled from the RTL
-   * - busy time per window, profile off and on (cycles)
-     - to be filled from the RTL
-   * - shortest pulses per frame without overrun at full rate, per window
-     - to be filled from the RTL
-   * - tracker, start to done (cycles)
-     - to be filled from the RTL
-   * - report latency, last beat at the pins to first stream word (cycles)
-     - to be filled from the RTL
-   * - collector gap between packets (cycles)
-     - to be filled from the RTL
+     - Source
+   * - cycles per 512-bin pulse, sustained run
+     - 256
+     - measured in the workload run (``FIGURE pulse_cycles``)
+   * - report latency, end beat at the pins to the first word of channel c's report accepted,
+       idle collector and ``m_axis_tready`` high
+     - 6 + (W/4 + S + T + 14) + (11 - c), which is W/4 + 64 - c, so 185 to 192 at 512 bins
+     - measured 185 in the workload run (``FIGURE report_latency_cycles``, channel 7 first),
+       the terms derived
+   * - pins to the partition ports, every channel
+     - 6 (pin register, timebase, trunk, half, quarter, partition input register)
+     - derived
+   * - partition, cycle 0 to the first ``rpt_tvalid``
+     - W/4 + S + T + 14, with S = 7 and T = 26, so W/4 + 47
+     - derived
+   * - partition output to ``m_axis_tvalid``
+     - 11 - c
+     - derived
+   * - tracker, start to done, with or without a detection
+     - T = 26
+     - derived
+   * - busy time B, the least spacing of two accepted end beats
+     - W/4 + 10 + max(43, S + T + 12, S + T + 1 + words), with words = 2, or 2 + TRACK_BINS/2 with
+       the profile, so W/4 + 55 with or without the profile
+     - derived, the overrun run checks it at 16 and 64 bins
+   * - collector gap between packets at saturation
+     - 0
+     - derived, the overrun run checks the shortest frame without dropped reports
+   * - ``report_fifo``, word pushed to ``rpt_tvalid``
+     - 2 at the earliest
+     - derived
+   * - ``rpt_credit`` pulse to the word that it releases on ``rpt_tvalid``
+     - 3 at the earliest
+     - derived
+   * - ``cfg_*``, settings taken in clk_core to the partition ports
+     - 1 for channels 6 and 7, 2 for 4 and 5, 3 for 2 and 3, 4 for 0 and 1
+     - derived
+   * - settings transfer, end of the write's data phase to the set taken in clk_core, no transfer
+       in flight
+     - 1 hclk cycle and then 3 to 4 clk_core cycles
+     - derived
+   * - status snapshot refresh
+     - about every 6 to 7 hclk cycles (15 to 17.5 ns)
+     - estimate, not measured by the testbench
+   * - minimum length of ``rst_core_n``
+     - 16 clk_core cycles, with hclk running
+     - derived
+   * - minimum length of ``hresetn``
+     - 4 hclk cycles, with clk_core running or in reset
+     - derived
+   * - wait states of an access in the first hclk cycle after ``hresetn``
+     - 0
+     - derived
+   * - ``rst_core_n`` asserted to ``m_axis_tvalid`` low
+     - low from the third clk_core edge after the pin falls
+     - derived, the reset_traffic run checks it
+
+The pipeline constants depend on TRACK_BINS as below. The tracker starts S + 1
+cycles after the last dump group, and T does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 26 26 22
+
+   * - TRACK_BINS
+     - S
+     - B, profile off
+     - B, profile on
+     - partition latency
+   * - 12
+     - 6
+     - W/4 + 54
+     - W/4 + 54
+     - W/4 + 46
+   * - 16
+     - 7
+     - W/4 + 55
+     - W/4 + 55
+     - W/4 + 47
+   * - 20
+     - 7
+     - W/4 + 55
+     - W/4 + 56
+     - W/4 + 47
+   * - 24
+     - 8
+     - W/4 + 56
+     - W/4 + 59
+     - W/4 + 48
+
+At TRACK_BINS = 16 the shortest frames at full rate are the following. The last
+column is for eight channels with profiles, which fill the stream with 80 words
+a frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 16 22 22
+
+   * - window_code
+     - W (bins)
+     - B
+     - pulses without overrun
+     - pulses without dropped reports
+   * - 0
+     - 16
+     - 59
+     - 8
+     - 10
+   * - 1
+     - 32
+     - 63
+     - 4
+     - 5
+   * - 2
+     - 48
+     - 67
+     - 3
+     - 4
+   * - 3
+     - 64
+     - 71
+     - 3
+     - 3
+   * - 4 to 12
+     - 80 to 208
+     - 75 to 107
+     - 2
+     - 2
+   * - 13 to 31
+     - 224 to 512
+     - 111 to 183
+     - 1
+     - 1
 
 Arithmetic
 ==========
@@ -842,8 +1015,8 @@ write is masked. LOAD and LEARN dumps stay unmasked in both revisions, otherwise
 a bin that starts above the threshold would never be learned.
 
 The change lies between existing registers. The crossing flags are registered at
-D4, and the D inputs of the four half-word mask registers at D5 become
-~(crossing flag and state DETECT) for their bin, with no new flop. The base
+D4 and are set in DETECT dumps only, so the D input of each half-word mask
+register at D5 becomes the inverted crossing flag of its bin, with no new flop. The base
 netlist keeps these registers with their fanout, and it is checked for them
 before the ECO starts. The ECO is a patch to the RTL and a script on the routed partition
 database, with the clock tree, macros, top and partition pins frozen and at most
