@@ -1,0 +1,31 @@
+include = "signoff/fpt_top.limits.toml"
+design = "designs/fpt_top.json"
+
+[files]
+synth = "build/flow/results/asap7/fpt_top/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/fpt_top/base/6_final.odb"
+gds = "build/flow/results/asap7/fpt_top/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fpt_channel"
+lef = "build/flow/results/asap7/fpt_channel/base/fpt_channel.lef"
+gds = "build/flow/results/asap7/fpt_channel/base/6_final.gds"
+lib = { slow = "build/flow/results/asap7/fpt_channel/base/fpt_channel_WC.lib", fast = "build/flow/results/asap7/fpt_channel/base/fpt_channel_BC.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/fpt_top/clock_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/fpt_top/clock_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to scan cells after floorplan and stitched after global placement"
