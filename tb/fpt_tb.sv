@@ -27,6 +27,7 @@ module fpt_tb;
   localparam logic [7:0] OP_PARAMS = 8'h13;
   localparam logic [7:0] OP_NOTE = 8'h14;
   localparam logic [7:0] OP_PINS = 8'h15;
+  localparam logic [7:0] OP_SPLIT = 8'h16;
 
   // Register offsets
   localparam logic [11:0] REG_STATUS = 12'h018;
@@ -104,8 +105,8 @@ module fpt_tb;
   );
 
   // Run state
-  real         core_reset_ns;
-  real         ahb_reset_ns;
+  int          core_reset_cycles;
+  int          ahb_reset_cycles;
   string       test_name;
   int          seed;
   real         core_period_ns;
@@ -256,6 +257,7 @@ module fpt_tb;
 
   // Sample driver state
   int          frame_queue [$];
+  int          core_reset_age;
   bit          driver_active;
   int          driver_pc;
   int          driver_record;
@@ -268,6 +270,8 @@ module fpt_tb;
   int          driver_gap;
   logic [31:0] driver_frame_mix;
   bit          driver_garbage;
+  int          garbage_idles;
+  int          garbage_count;
   bit          armed_seen;
   int          records_done;
   int          burst_frame;
@@ -361,7 +365,18 @@ module fpt_tb;
     forever begin
       @(negedge clk_core);
       if (driver_garbage) begin
-        smp_valid = 1'b1;
+        // Modes 1 and 2 leave one cycle in four idle, always or only up to 7 cycles after
+        // rst_core_n rises. The timebase is then out of reset but still disabled, because the
+        // settings reach it no earlier than 11 cycles after the release.
+        garbage_count++;
+        if (!rst_core_n) begin
+          core_reset_age = 0;
+        end else if (core_reset_age < 1000) begin
+          core_reset_age++;
+        end
+        smp_valid = garbage_count % 4 != 0
+                    || garbage_idles == 0
+                    || (garbage_idles == 2 && core_reset_age > 7);
         for (int i = 0; i < 5; i++) begin
           smp_data[32*i +: 32] = next_random(driver_random);
         end
@@ -386,10 +401,11 @@ module fpt_tb;
     end
   end
 
-  task automatic driver_abort(input bit garbage);
+  task automatic driver_abort(input bit garbage, input int idles);
     frame_queue.delete();
     driver_active = 1'b0;
     driver_garbage = garbage;
+    garbage_idles = idles;
   endtask
 
   // Stream ready
@@ -438,10 +454,31 @@ module fpt_tb;
                      word[14], word[30:22], word[21:16]);
   endfunction
 
+  // Two expectations for one frame stand for the old and the new channel settings of a frame that
+  // started while a set was on its way to the partitions. The header picks one, and the choices of
+  // the channels are kept per frame number for the order check.
+  bit [7:0]    alternative_seen [int];
+  bit [7:0]    alternative_new [int];
+
+  task automatic skip_expectation(input int channel, input int pc, input string why);
+    if (script[pc][52]) begin
+      dropped_reports[channel]++;
+    end else if (script[pc][51] || lose_marked.exists(pc)) begin
+      lost_reports[channel]++;
+    end else begin
+      fail($sformatf("report of channel %0d frame %0d %s", channel, script[pc][47:32], why));
+    end
+    void'(expect_queue[channel].pop_front());
+    if (script[pc][50]) begin
+      void'(expect_queue[channel].pop_front());
+    end
+  endtask
+
   task automatic start_packet(input logic [63:0] word);
     int channel;
     int frame;
     int pc;
+    int second;
 
     channel = int'(word[63:61]);
     frame = int'(word[47:32]);
@@ -450,19 +487,21 @@ module fpt_tb;
       pc = expect_queue[channel][0];
       if (int'(script[pc][47:32]) == frame) begin
         packet_pc = expect_queue[channel].pop_front();
+        if (script[pc][50]) begin
+          second = expect_queue[channel].pop_front();
+          if (!alternative_seen.exists(frame)) begin
+            alternative_seen[frame] = '0;
+            alternative_new[frame] = '0;
+          end
+          alternative_seen[frame][channel] = 1'b1;
+          if (word === script[second + 1]) begin
+            packet_pc = second;
+            alternative_new[frame][channel] = 1'b1;
+          end
+        end
         break;
       end
-      if (script[pc][52]) begin
-        dropped_reports[channel]++;
-        void'(expect_queue[channel].pop_front());
-      end else if (script[pc][51] || lose_marked.exists(pc)) begin
-        lost_reports[channel]++;
-        void'(expect_queue[channel].pop_front());
-      end else begin
-        fail($sformatf("report of channel %0d frame %0d missing, frame %0d arrived (%s)",
-                       channel, script[pc][47:32], frame, decode_header(word)));
-        void'(expect_queue[channel].pop_front());
-      end
+      skip_expectation(channel, pc, $sformatf("missing, frame %0d arrived (%s)", frame, decode_header(word)));
     end
     if (packet_pc < 0) begin
       fail($sformatf("unexpected report: %s", decode_header(word)));
@@ -520,7 +559,11 @@ module fpt_tb;
 
   task automatic checker_flush();
     for (int c = 0; c < 8; c++) begin
-      lost_reports[c] += expect_queue[c].size();
+      foreach (expect_queue[c][i]) begin
+        if (!script[expect_queue[c][i]][50]) begin
+          lost_reports[c]++;
+        end
+      end
       expect_queue[c].delete();
       dropped_reports[c] = 0;
     end
@@ -814,30 +857,53 @@ module fpt_tb;
     #(delay_ns);
   endtask
 
-  task automatic core_reset_assert(input bit garbage);
+  function automatic real random_fraction();
+    return real'(next_random(misc_random) % 1000) / 1000.0;
+  endfunction
+
+  task automatic core_reset_assert(input bit garbage, input bit idles);
     rst_core_n = 1'b0;
-    driver_abort(garbage);
+    driver_abort(garbage, idles ? 2 : 0);
     checker_flush();
   endtask
 
-  // An access whose address phase falls in the first hclk cycle after hresetn rises, while
-  // another slave holds hready high
-  task automatic first_access_after_ahb_reset(input logic [31:0] word, input logic [63:0] data);
-    int waits;
+  // A reset pin falls in the low half of its own clock's cycle and rises in the high half after
+  // exactly its minimum number of rising edges, so that no edge meets the pin's change.
+  task automatic core_reset_pulse(input bit garbage, input bit idles);
+    if (core_clock_enable) begin
+      @(negedge clk_core);
+      wait_ns(core_period_ns * (0.05 + 0.4 * random_fraction()));
+    end
+    core_reset_assert(garbage, idles);
+    if (core_clock_enable) begin
+      repeat (core_reset_cycles) @(posedge clk_core);
+      wait_ns(core_period_ns * (0.05 + 0.4 * random_fraction()));
+    end else begin
+      wait_ns(real'(core_reset_cycles) * core_period_ns);
+    end
+    rst_core_n = 1'b1;
+  endtask
 
+  task automatic ahb_reset_assert();
     @(negedge hclk);
+    wait_ns(HCLK_PERIOD_NS * (0.05 + 0.4 * random_fraction()));
+    hresetn = 1'b0;
     hready_forced = 1'b1;
     hready_force_value = 1'b1;
-    hresetn = 1'b1;
-    access_word[0] = word;
-    access_data[0] = data;
-    access_count = 1;
-    ahb_present(0);
+  endtask
+
+  // The data phase of an access whose address phase was presented in the cycle before, while
+  // another slave held hready high
+  task automatic first_access_data_phase(input string what);
+    logic [31:0] word;
+    int          waits;
+
+    word = access_word[0];
     @(posedge hclk);
     @(negedge hclk);
     hready_forced = 1'b0;
     data_phase_ours = 1'b1;
-    hwdata = word[15] ? data[31:0] : next_random(misc_random);
+    hwdata = word[15] ? access_data[0][31:0] : next_random(misc_random);
     ahb_idle();
     waits = 0;
     forever begin
@@ -847,7 +913,7 @@ module fpt_tb;
       end
       waits++;
       if (waits > 64) begin
-        fail("access after hresetn never completed");
+        fail($sformatf("access after %s never completed", what));
         break;
       end
     end
@@ -857,70 +923,123 @@ module fpt_tb;
     @(negedge hclk);
     data_phase_ours = 1'b0;
     check_accesses();
-    $display("[%0.1f ns] access in the first cycle after hresetn: %0d wait states", $realtime, waits);
+    $display("[%0.1f ns] access in the first hclk cycle after %s: %0d wait states", $realtime, what, waits);
   endtask
+
+  task automatic set_first_access(input logic [31:0] word, input logic [63:0] data);
+    access_word[0] = word;
+    access_data[0] = data;
+    access_count = 1;
+  endtask
+
+  // hresetn rises at a falling edge of hclk together with the address phase of an access, which
+  // the next rising edge takes
+  task automatic ahb_reset_release(input bit first);
+    if (first) begin
+      @(negedge hclk);
+      hready_forced = 1'b1;
+      hready_force_value = 1'b1;
+      hresetn = 1'b1;
+      ahb_present(0);
+      first_access_data_phase("hresetn");
+    end else begin
+      wait_ns(HCLK_PERIOD_NS * (0.05 + 0.4 * random_fraction()));
+      hresetn = 1'b1;
+      hready_forced = 1'b0;
+      first_after_ahb_reset = 1'b1;
+    end
+  endtask
+
+  task automatic ahb_reset_pulse(input bit first);
+    ahb_reset_assert();
+    repeat (ahb_reset_cycles) @(posedge hclk);
+    ahb_reset_release(first);
+  endtask
+
+  // An access presented at once after rst_core_n rises, so that the first rising edge of hclk
+  // after the release takes its address phase
+  task automatic first_access_after_core_reset();
+    if (hclk) begin
+      @(negedge hclk);
+    end
+    hready_forced = 1'b1;
+    hready_force_value = 1'b1;
+    ahb_present(0);
+    first_access_data_phase("rst_core_n");
+  endtask
+
+  // Reset agents. Verilator 5.046 cannot build a fork inside the main process once it splits that
+  // process into functions, so each reset runs in a process of its own and the script waits for it.
+  bit setup_done = 1'b0;
+  bit core_reset_request;
+  bit core_reset_garbage;
+  bit core_reset_idles;
+  bit ahb_reset_request;
+  bit ahb_reset_first;
+
+  // From power-up both pins are low, each for exactly its minimum number of rising edges
+  initial begin
+    wait (setup_done);
+    repeat (core_reset_cycles) @(posedge clk_core);
+    wait_ns(core_period_ns * (0.05 + 0.4 * random_fraction()));
+    rst_core_n = 1'b1;
+    forever begin
+      wait (core_reset_request);
+      core_reset_pulse(core_reset_garbage, core_reset_idles);
+      core_reset_request = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    repeat (ahb_reset_cycles) @(posedge hclk);
+    ahb_reset_release(1'b0);
+    forever begin
+      wait (ahb_reset_request);
+      ahb_reset_pulse(ahb_reset_first);
+      ahb_reset_request = 1'b0;
+    end
+  end
 
   task automatic run_reset(input logic [63:0] command, input int pc);
     bit  core;
     bit  ahb;
+    bit  first;
     real skew_ns;
-    real phase_ns;
 
     core = command[0];
     ahb = command[1];
+    first = command[3];
     skew_ns = real'(command[31:16]) / 1000.0;
-    phase_ns = 0.0;
     if (command[2]) begin
-      phase_ns = real'(next_random(misc_random) % 2500) / 1000.0;
+      wait_ns(real'(next_random(misc_random) % 2500) / 1000.0);
     end
-    wait_ns(phase_ns);
+    if (first) begin
+      set_first_access(script[pc + 1][31:0], script[pc + 2]);
+    end
 
     if (core && ahb) begin
-      // both, with hresetn leading by the skew
-      hresetn = 1'b0;
-      hready_forced = 1'b1;
-      hready_force_value = 1'b1;
+      // both, hresetn leading by the skew, the access after hresetn
+      ahb_reset_first = first;
+      ahb_reset_request = 1'b1;
       wait_ns(skew_ns);
-      core_reset_assert(command[4]);
-      fork
-        begin
-          wait_ns(core_reset_ns);
-          rst_core_n = 1'b1;
-        end
-        begin
-          wait_ns(ahb_reset_ns - skew_ns > 0.0 ? ahb_reset_ns - skew_ns : 0.0);
-          if (command[3]) begin
-            first_access_after_ahb_reset(script[pc + 1][31:0], script[pc + 2]);
-          end else begin
-            hresetn = 1'b1;
-            hready_forced = 1'b0;
-            first_after_ahb_reset = 1'b1;
-          end
-        end
-      join
+      core_reset_garbage = command[4];
+      core_reset_idles = command[5];
+      core_reset_request = 1'b1;
+      wait (!ahb_reset_request && !core_reset_request);
     end else if (core) begin
-      core_reset_assert(command[4]);
-      wait_ns(core_reset_ns);
-      rst_core_n = 1'b1;
-    end else if (ahb) begin
-      hresetn = 1'b0;
-      hready_forced = 1'b1;
-      hready_force_value = 1'b1;
-      wait_ns(ahb_reset_ns);
-      if (command[3]) begin
-        first_access_after_ahb_reset(script[pc + 1][31:0], script[pc + 2]);
-      end else begin
-        hresetn = 1'b1;
-        hready_forced = 1'b0;
-        first_after_ahb_reset = 1'b1;
+      core_reset_pulse(command[4], command[5]);
+      if (first) begin
+        first_access_after_core_reset();
       end
+    end else if (ahb) begin
+      ahb_reset_pulse(first);
     end
   endtask
 
   // Wait for the driver, then for every expected report or a quiet stream
   task automatic drain(input int quiet);
     bit pending;
-    int pc;
 
     wait (!driver_active && frame_queue.size() == 0);
     last_accept_cycle = core_cycle;
@@ -938,14 +1057,7 @@ module fpt_tb;
       if (core_cycle - last_accept_cycle > quiet && !in_packet) begin
         for (int c = 0; c < 8; c++) begin
           while (expect_queue[c].size() != 0) begin
-            pc = expect_queue[c].pop_front();
-            if (script[pc][52]) begin
-              dropped_reports[c]++;
-            end else if (script[pc][51] || lose_marked.exists(pc)) begin
-              lost_reports[c]++;
-            end else begin
-              fail($sformatf("report of channel %0d frame %0d never arrived", c, script[pc][47:32]));
-            end
+            skip_expectation(c, expect_queue[c][0], "never arrived");
           end
         end
         break;
@@ -988,6 +1100,43 @@ module fpt_tb;
         fail("no report was dropped, the case needs drops");
       end
     end
+  endtask
+
+  // cfg_* reach channels 6 and 7 one cycle after clk_core takes a set, 4 and 5 two, 2 and 3 three,
+  // 0 and 1 four, so a channel may take the new set only if every channel nearer the east end did.
+  function automatic int settings_latency(input int channel);
+    return (7 - channel) / 2 + 1;
+  endfunction
+
+  task automatic check_split(input bit needed);
+    int splits;
+    int frames;
+
+    splits = 0;
+    frames = 0;
+    foreach (alternative_seen[frame]) begin
+      frames++;
+      for (int a = 0; a < 8; a++) begin
+        for (int b = 0; b < 8; b++) begin
+          if (alternative_seen[frame][a] && alternative_seen[frame][b] && alternative_new[frame][b]
+              && !alternative_new[frame][a] && settings_latency(b) >= settings_latency(a)) begin
+            fail($sformatf("frame %0d: channel %0d took the new channel settings and channel %0d the old ones",
+                           frame, b, a));
+          end
+        end
+      end
+      if ((alternative_seen[frame] & alternative_new[frame]) != 0
+          && (alternative_seen[frame] & ~alternative_new[frame]) != 0) begin
+        splits++;
+        $display("[%0.1f ns] frame %0d started while the settings were on their way: channels %08b took the new set",
+                 $realtime, frame, alternative_new[frame]);
+      end
+    end
+    if (needed && splits == 0) begin
+      fail($sformatf("none of %0d frames started while the channel settings were on their way", frames));
+    end
+    alternative_seen.delete();
+    alternative_new.delete();
   endtask
 
   // Script interpreter
@@ -1085,7 +1234,7 @@ module fpt_tb;
         OP_HOLD_RESET: begin
           if (command[0]) begin
             if (command[1]) begin
-              core_reset_assert(command[2]);
+              core_reset_assert(command[2], 1'b0);
             end else begin
               rst_core_n = 1'b1;
             end
@@ -1094,6 +1243,10 @@ module fpt_tb;
         end
         OP_CLOCK: begin
           core_clock_enable = command[0];
+          pc += 1;
+        end
+        OP_SPLIT: begin
+          check_split(command[0]);
           pc += 1;
         end
         OP_PINS: begin
@@ -1114,7 +1267,7 @@ module fpt_tb;
           pc += 1;
         end
         OP_ABORT: begin
-          driver_abort(command[0]);
+          driver_abort(command[0], int'(command[2:1]));
           pc += 1;
         end
         OP_LOSE: begin
@@ -1160,6 +1313,11 @@ module fpt_tb;
     real   pulse_cycles;
 
     // every bench variable is set here, so a random start of the simulator changes nothing
+    core_reset_request = 1'b0;
+    core_reset_garbage = 1'b0;
+    core_reset_idles = 1'b0;
+    ahb_reset_request = 1'b0;
+    ahb_reset_first = 1'b0;
     error_count = 0;
     max_errors = MAX_ERRORS;
     void'($value$plusargs("max_errors=%d", max_errors));
@@ -1170,6 +1328,9 @@ module fpt_tb;
     hclk_cycle = 0;
     driver_active = 1'b0;
     driver_garbage = 1'b0;
+    garbage_idles = 0;
+    garbage_count = 0;
+    core_reset_age = 0;
     driver_pc = 0;
     driver_record = -1;
     driver_beat = 0;
@@ -1222,10 +1383,10 @@ module fpt_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
-    core_reset_ns = real'(CORE_RESET_MIN_CYCLES) * core_period_ns;
-    ahb_reset_ns = real'(AHB_RESET_MIN_CYCLES) * HCLK_PERIOD_NS;
-    void'($value$plusargs("core_reset_ns=%f", core_reset_ns));
-    void'($value$plusargs("ahb_reset_ns=%f", ahb_reset_ns));
+    core_reset_cycles = CORE_RESET_MIN_CYCLES;
+    ahb_reset_cycles = AHB_RESET_MIN_CYCLES;
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
+    void'($value$plusargs("ahb_reset_cycles=%d", ahb_reset_cycles));
     driver_random = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
     tready_random = 64'hD1B5_4A32_D192_ED03 ^ (64'(seed) << 7);
     misc_random = 64'hA076_1D64_78BD_642F ^ (64'(seed) << 13);
@@ -1259,14 +1420,8 @@ module fpt_tb;
     $readmemh(path, script);
     $display("[%0.1f ns] test %s, seed %0d, clk_core period %0.4f ns", $realtime, test_name, seed, core_period_ns);
 
-    // both resets at their minimum length, released apart
-    #(core_reset_ns > ahb_reset_ns ? core_reset_ns : ahb_reset_ns);
-    #(0.1);
-    hresetn = 1'b1;
-    hready_forced = 1'b0;
-    first_after_ahb_reset = 1'b1;
-    #(1.3);
-    rst_core_n = 1'b1;
+    setup_done = 1'b1;
+    wait (hresetn && rst_core_n);
     repeat (4) @(posedge hclk);
 
     run_script();

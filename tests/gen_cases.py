@@ -14,7 +14,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from fpt_model import FptModel, pulse_count, window_bins  # noqa: E402
+from fpt_model import FptModel, pack_report, pulse_count, window_bins  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 MASK32 = 0xFFFF_FFFF
@@ -26,6 +26,10 @@ BUSY_FIXED = {12: (54, 54), 16: (55, 55), 20: (55, 56), 24: (56, 59)}
 
 # Stream cycles that the collector adds to each packet at saturation
 COLLECTOR_GAP = 0
+
+# A settings write started after the driver has sent this many beats of a frame less than its
+# total is taken in clk_core about two cycles after the next frame's first beat reached the timebase.
+WINDOW_LANDING_BEATS = 7
 
 # Register offsets
 ID = 0x000
@@ -76,6 +80,7 @@ OP_MEASURE = 0x12
 OP_PARAMS = 0x13
 OP_NOTE = 0x14
 OP_PINS = 0x15
+OP_SPLIT = 0x16
 
 
 def mix32(value):
@@ -141,9 +146,10 @@ class Echo:
 class Frame:
     """A frame on the sample bus, sent in one or more parts."""
 
-    def __init__(self, case, echoes, stall, dropped, gap=0):
+    def __init__(self, case, echoes, stall, dropped, gap=0, other=None):
         model = case.model
         self.case = case
+        self.other = other
         self.echoes = list(echoes)
         self.stall = stall
         self.gap = gap
@@ -194,9 +200,11 @@ class Case:
 
     # registers
 
-    def write(self, offset, value):
+    def write(self, offset, value, model=True):
+        """model=False emits a write that the model has already been given."""
         self.emit((OP_WRITE << 56) | (offset << 32) | (value & MASK32), f"write {offset:03x} = {value & MASK32:08x}")
-        self.model.write_register(offset, value)
+        if model:
+            self.model.write_register(offset, value)
 
     def read(self, offset, expect=None, mask=MASK32):
         if expect is None:
@@ -264,12 +272,13 @@ class Case:
 
     # frames
 
-    def frame(self, echoes, stall=0, dropped=(), upto=None, may_drop=False, may_lose=False, gap=0):
+    def frame(self, echoes, stall=0, dropped=(), upto=None, may_drop=False, may_lose=False, gap=0, other=None):
         """Starts a frame and sends it up to beat upto (whole frame by default). gap idle
-        cycles come before the frame's last beat."""
+        cycles come before the frame's last beat. other holds the channel settings before a
+        write that may reach a channel just before or just after the frame start."""
         if self.model.timebase == "armed" and not self.armed_read:
             self.settle(armed=True)
-        frame = Frame(self, echoes, stall, dropped, gap)
+        frame = Frame(self, echoes, stall, dropped, gap, other)
         if frame.burst:
             self.armed_read = False
         frame.records = [self.send(frame, upto, may_drop, may_lose)]
@@ -311,14 +320,24 @@ class Case:
         model.settings = current
         frame.reports = reports
         for report in reports:
+            old = None
+            if frame.other is not None and frame.other[report.channel].profile != frame.settings[report.channel].profile:
+                old = copy.copy(report)
+                old.profile = frame.other[report.channel].profile
+                old.words = pack_report(old)
+            if old is not None:
+                self.expect(old, may_drop=may_drop, may_lose=may_lose, alternative=True)
             self.expect(report, may_drop=may_drop, may_lose=may_lose)
         self.reports += reports
 
-    def expect(self, report, may_drop=False, may_lose=False):
+    def expect(self, report, may_drop=False, may_lose=False, alternative=False):
+        """alternative: this report and the next one are the outcomes of the old and the new settings."""
         word = (OP_EXPECT << 56) | (report.channel << 53) | (int(may_drop) << 52) | (int(may_lose) << 51)
+        word |= int(alternative) << 50
         word |= (report.frame << 32) | len(report.words)
         flags = [name for name in ("detected", "locked", "restarted", "held", "learning") if getattr(report, name)]
-        self.emit(word, f"expect channel {report.channel} frame {report.frame} ({report.state}: {' '.join(flags)})")
+        kind = "old settings, or" if alternative else "expect"
+        self.emit(word, f"{kind} channel {report.channel} frame {report.frame} ({report.state}: {' '.join(flags)})")
         for w in report.words:
             self.emit(w)
 
@@ -359,8 +378,14 @@ class Case:
         self.emit((OP_DELAY << 56) | (int(randomised) << 33) | (int(hclk) << 32) | cycles,
                   f"delay {cycles} {'hclk' if hclk else 'clk_core'} cycles")
 
-    def abort(self, garbage=False):
-        self.emit((OP_ABORT << 56) | int(garbage), "sample driver stops" + (", sends garbage" if garbage else ""))
+    def abort(self, garbage=False, idles=False):
+        """The driver stops, or sends valid garbage in every cycle, or in three cycles of four."""
+        self.emit((OP_ABORT << 56) | int(garbage) | (int(idles) << 1),
+                  "sample driver stops" + (", sends garbage" if garbage else "") + (" with idle cycles" if idles else ""))
+
+    def split(self, needed=True):
+        """Checks the channels' choices between alternative reports, and that some frame split them."""
+        self.emit((OP_SPLIT << 56) | int(needed), "order of the channels that took new settings")
 
     def lose(self):
         self.emit(OP_LOSE << 56, "reports still expected may be lost")
@@ -371,10 +396,12 @@ class Case:
     def clock(self, running):
         self.emit((OP_CLOCK << 56) | int(running), "clk_core " + ("runs" if running else "stopped"))
 
-    def reset(self, core=False, ahb=False, random_phase=False, garbage=False, skew_ps=0, first=None):
-        """Resets at their minimum length; first is an access presented right after hresetn."""
+    def reset(self, core=False, ahb=False, random_phase=False, garbage=False, idles=False, skew_ps=0, first=None):
+        """Resets at their minimum length. first is an access in the first hclk cycle after the
+        reset (after hresetn when both are given). With garbage the driver streams through the
+        reset, and with idles it leaves idle cycles until a few cycles after rst_core_n rises."""
         word = (OP_RESET << 56) | int(core) | (int(ahb) << 1) | (int(random_phase) << 2)
-        word |= (int(first is not None) << 3) | (int(garbage) << 4) | ((skew_ps & 0xFFFF) << 16)
+        word |= (int(first is not None) << 3) | (int(garbage) << 4) | (int(idles) << 5) | ((skew_ps & 0xFFFF) << 16)
         names = [n for n, on in (("rst_core_n", core), ("hresetn", ahb)) if on]
         self.emit(word, "reset " + " and ".join(names))
         if core and ahb:
@@ -601,6 +628,49 @@ def overrun(case):
     case.drain()
     case.counters(some_drops=stream_bound)
 
+    # 64-bin frames of one pulse end every 32 cycles against a busy time of 71, so only every
+    # third frame is accepted. The channels are disabled for one frame right after an accepted
+    # one, so the frame that asks for the background reload overruns, and so do the two frames
+    # after the reload. Detection must still start with the third completed dump.
+    window_code = 3
+    profile = 0x0F
+    case.note("the background's loading frame and learning frames dropped by overrun")
+    case.program(window_code=window_code, pulses_code=0, channels=0xFF, profile=profile,
+                 configs=random_configs(case))
+    half = window_bins(window_code) // 2
+    limits = [busy(case, window_code, (profile >> c) & 1) for c in range(8)]
+    accepted_end = [None] * 8
+    position = [r.randrange(12, 52) * 64 for _ in range(8)]
+    frames = []
+    for f in range(16):
+        end = f * half
+        enabled = f != 4
+        dropped = []
+        for c in range(8):
+            if not enabled:
+                continue
+            if accepted_end[c] is not None and end - accepted_end[c] < limits[c]:
+                dropped.append(c)
+            else:
+                accepted_end[c] = end
+        echoes = list(base) if f < 12 else [with_echo(base[c], position[c], 200) for c in range(8)]
+        frames.append((echoes, dropped))
+
+    # The enable writes land within frames 3 and 4, each on its own transfer
+    for f, (echoes, dropped) in enumerate(frames):
+        frame = case.frame(echoes, dropped=dropped)
+        if f == 3:
+            case.wait_beat(frame.records[0], 2)
+            case.write(CH_ENABLE, 0x00)
+            case.not_reached(frame.records[0], 22)
+        elif f == 4:
+            case.wait_beat(frame.records[0], 0)
+            case.read(STATUS, expect=0, mask=0x1)
+            case.write(CH_ENABLE, 0xFF)
+            case.not_reached(frame.records[0], 22)
+    case.drain()
+    case.counters()
+
 
 def settings(case):
     r = case.random
@@ -716,6 +786,73 @@ def settings(case):
     case.drain()
     case.counters()
 
+    # A window write is started a few beats before a frame end, so that clk_core takes it just after
+    # the next frame's first beat has passed the timebase and while that beat is still on its way to
+    # the partitions. The frame before must be reported, and the new window must hold from frame 0.
+    # From 512 bins the new frames also integrate while the last 512-bin dump runs, once with each bank.
+    for old_code, old_pulses, new_code, new_pulses, before in ((0, 24, 31, 1, 2), (31, 1, 0, 24, 3), (31, 1, 0, 24, 2)):
+        old_bins = window_bins(old_code)
+        new_bins = window_bins(new_code)
+        case.note(f"window {old_bins} to {new_bins} bins landing just after a frame start")
+        case.program(window_code=old_code, pulses_code=old_pulses - 1, channels=0xFF, profile=0x3C,
+                     configs=configs())
+        for f in range(before):
+            last = case.frame(echoes(f, old_bins))
+        case.frame(echoes(before, old_bins), upto=24)
+        case.wait_beat(last.records[0], last.total - WINDOW_LANDING_BEATS)
+        case.write(WINDOW, new_code)
+        case.write(PULSES, new_pulses - 1)
+        for f in range(3):
+            case.frame(echoes(f, new_bins))
+        case.drain()
+        case.counters()
+
+    # With k = 15 a background left from 10 pulses would show the clutter of 20 pulses as targets
+    # for thousands of frames, so the new pulse count must reload it.
+    case.note("pulses per frame changed between frames, strong static clutter at k = 15")
+    clutter = quiet_channels(case, clutter=(180, 250), noise_bits=1)
+    position = [r.randrange(8, 24) * 64 for _ in range(8)]
+
+    def scene(f):
+        if f < 4:
+            return list(clutter)
+        return [with_echo(clutter[c], position[c], 40 + 4 * c) for c in range(8)]
+
+    case.program(window_code=1, pulses_code=9, channels=0xFF, profile=0xC3,
+                 configs=[(15, 0x30 + 4 * c) for c in range(8)])
+    for f in range(4):
+        case.frame(scene(f))
+    case.wait_driver()
+    case.write(PULSES, 19)
+    case.settle(armed=True)
+    for f in range(6):
+        case.frame(scene(f))
+    case.drain()
+    case.counters()
+
+    # Profile writes start one beat later in each frame, from 14 beats before its end to the
+    # last beat, so that some set reaches the eastern partitions before a frame start and the
+    # western ones after it. Each channel must report with one whole set, and no channel may take
+    # the new set before a channel nearer the east end.
+    case.note("channel settings landing around frame starts, reaching the partitions 1 to 4 cycles apart")
+    pulses = shortest_no_drop(0, case.track_bins) + 2
+    beats = pulses * window_bins(0) // 2
+    case.program(window_code=0, pulses_code=pulses - 1, channels=0xFF, profile=0x00, configs=configs())
+    frame = case.frame(echoes(0, 16))
+    frame = case.frame(echoes(1, 16))
+    for step in range(14):
+        # The next frame is queued before the write, so the frames follow without a gap
+        old = copy.deepcopy(case.model.settings)
+        value = 0xFF if step % 2 == 0 else 0x00
+        case.model.write_register(PROFILE, value)
+        following = case.frame(echoes(2 + step % 5, 16), other=old)
+        case.wait_beat(frame.records[0], beats - 14 + step)
+        case.write(PROFILE, value, model=False)
+        frame = following
+    case.drain()
+    case.split()
+    case.counters()
+
 
 def reset_traffic(case):
     r = case.random
@@ -736,7 +873,14 @@ def reset_traffic(case):
         case.frame(echoes(f))
     frame = case.frame(echoes(4))
     case.wait_beat(frame.records[0], 100)
-    case.reset(core=True, garbage=True)
+    case.reset(core=True, garbage=True, idles=True,
+               first={"offset": ch_config(6), "write": True, "value": 0x3805})
+    case.read(ch_config(6))
+    case.settle(armed=True)
+
+    # The idle cycles came before the timebase armed, so it must not have started on the stream
+    case.delay(200)
+    case.read(STATUS, mask=0x0C)
     case.settle(armed=True)
     case.abort()
     for f in range(4):
@@ -818,8 +962,16 @@ def reset_minimum(case):
             case.frame(echoes(f, window_bins(window_code)))
         case.drain()
 
+    # Each reset is followed by an access in the first hclk cycle after it, with hready high from
+    # another slave. After both resets the access follows hresetn.
+    firsts = {
+        "rst_core_n": {"offset": ch_config(r.randrange(8)), "write": True, "value": r.getrandbits(16)},
+        "hresetn": {"offset": PROFILE, "write": True, "value": r.getrandbits(8)},
+        "both resets": {"offset": WINDOW},
+    }
+
     for name, core, ahb in kinds:
-        case.note(f"{name} at minimum length from a random state")
+        case.note(f"{name} at minimum length from a random state, an access right after it")
         window_code = r.choice((0, 1, 3))
         pulses = shortest(case, window_code, 1) + r.randrange(0, 4)
         case.program(window_code=window_code, pulses_code=pulses - 1, channels=r.randrange(1, 256),
@@ -829,7 +981,9 @@ def reset_minimum(case):
             frame = case.frame(echoes(f, window_bins(window_code)), stall=r.randrange(0, 40), may_lose=True)
             total += frame.total
         case.delay(total, randomised=True)
-        case.reset(core=core, ahb=ahb, random_phase=True, garbage=core, skew_ps=r.randrange(0, 3000))
+        case.reset(core=core, ahb=ahb, random_phase=True, garbage=core, idles=core, skew_ps=r.randrange(0, 3000),
+                   first=firsts[name])
+        case.read(firsts[name]["offset"])
         if ahb:
             case.lose()
             case.settle(disabled=True)
@@ -888,7 +1042,6 @@ def reset_hold(case):
     case.write(PROFILE, 0x3C)
     for c, (shift, scale) in enumerate(configs):
         case.write(ch_config(c), shift | (scale << 8))
-    case.write(CONTROL, 1)
     for offset in (CONTROL, WINDOW, PULSES, CH_ENABLE, PROFILE, ch_config(0), ch_config(7)):
         case.read(offset)
     case.read(STATUS, expect=0x3, mask=0x3)
@@ -896,6 +1049,10 @@ def reset_hold(case):
     case.read(STATUS, expect=0x3, mask=0x3)
     case.write(ch_config(5), 0x2A07)
     case.hold_core_reset(False)
+
+    # Pending must read 0 between the two framing writes, or they could arrive as one set
+    case.settle(disabled=True)
+    case.write(CONTROL, 1)
     case.settle(armed=True)
     for f in range(3):
         case.frame(echoes(f, 64))
@@ -1007,6 +1164,19 @@ def clutter(case):
     case.drain()
     case.counters()
 
+    # Every sample swings from +511 to -512 between two frames of 2,053 pulses, so the learning
+    # frame's peak magnitude is 1,023 x 2,053 = 2,100,219, which needs bit 21 of the field.
+    pulses = 2053
+    case.note(f"a full-scale swing of the return over {pulses} pulses")
+    case.program(window_code=0, pulses_code=pulses - 1, channels=0xFF, profile=0x5A,
+                 configs=[(c % 3, 0x10 + c) for c in range(8)])
+    for level in (511, -512):
+        case.frame([Echo(step_start=c, step_end=16, step=level) for c in range(8)])
+    case.drain()
+    case.counters()
+    if max(report.peak for report in case.reports) < 1 << 21:
+        raise RuntimeError("the full-scale swing does not reach bit 21 of the peak")
+
 
 def control(case):
     r = case.random
@@ -1091,11 +1261,13 @@ def control(case):
         {"offset": CH_ENABLE},
     ])
 
-    case.note("beats while armed without an idle cycle are ignored")
+    case.note("a late global enable while the front end streams: beats while armed without an idle cycle are ignored")
     case.program(enable=0, window_code=0, pulses_code=11, channels=0xFF, profile=0x0F,
                  configs=random_configs(case), settle=False)
     case.settle(disabled=True)
     case.read(STATUS)
+    case.abort(garbage=True, idles=True)
+    case.delay(100)
     case.abort(garbage=True)
     case.write(CONTROL, 1)
     case.settle(armed=True)

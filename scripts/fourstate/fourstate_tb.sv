@@ -191,14 +191,21 @@ module fourstate_tb;
     test_mode = 1'b0;
     scan_in = 10'h0;
 
-    // both resets, longer than their minimum lengths
-    #60;
-    @(negedge hclk);
-    hresetn = 1'b1;
-    host_checked = 1'b1;
-    @(negedge clk_core);
-    rst_core_n = 1'b1;
-    core_checked = 1'b1;
+    // both resets for exactly their minimum lengths, 4 hclk and 16 clk_core rising edges
+    fork
+      begin
+        repeat (4) @(posedge hclk);
+        @(negedge hclk);
+        hresetn = 1'b1;
+        host_checked = 1'b1;
+      end
+      begin
+        repeat (16) @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+        core_checked = 1'b1;
+      end
+    join
 
     // 16-bin frames of two pulses, profiles on half the channels
     ahb(1'b1, 12'h008, 32'd0);
