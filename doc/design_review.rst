@@ -5,8 +5,8 @@ Cerussite-FPT design review
 The plan was reviewed before any design work by reviewers who had no part in it
 and who had only the requirements and the plan. They worked concrete cases
 through it and reported each fault with a case that fails, and the plan was then
-fixed. DR-1 to DR-14 are their findings. DR-15 to DR-20 came up while the details
-of the plan were settled, and DR-21 and DR-22 while the RTL was written. They
+fixed. DR-1 to DR-14 are their findings. DR-15 to DR-20 came from a second review
+of the plan, and DR-21 and DR-22 came up while the RTL was written. They
 were handled the same way. The bench runs in the last column are runs of the
 top-level testbench, named as in its case generator.
 
@@ -115,26 +115,27 @@ top-level testbench, named as in its case generator.
        mid-pulse as word 0.
      - STATUS shows armed. The front end starts only after armed, and the timebase waits for an
        idle cycle.
-     - bench runs reset_traffic and control
+     - bench runs reset_traffic, reset_minimum and control (the front end streams through a core
+       reset and a late enable, then starts after armed and an idle cycle)
    * - DR-16
      - serious
      - A new pulses per frame left a background scaled for the old pulse count, so every bin showed
        a false foreground until it settled.
      - Any framing change (enable, window, pulses) re-arms the timebase and restarts at frame 0 with
        ``tb_restart``, which reloads the background.
-     - bench run settings
+     - bench run settings (pulses per frame changed with strong static clutter at k = 15)
    * - DR-17
      - serious
      - The initialising frame could be dropped by overrun, and the channel then detected against a
        background that was never written.
      - The initialisation state advances only with completed dumps.
-     - model tests, bench run overrun
+     - model tests, bench run overrun (the loading frame and the two frames after it overrun)
    * - DR-18
      - serious
      - The timebase and a partition could latch different window lengths when a set arrived between
        their two latches.
      - The window length travels with each beat (``tb_window``) through the same pipeline.
-     - bench run settings
+     - bench run settings (window writes taken 2 to 5 cycles after a frame's first beat)
    * - DR-19
      - serious
      - An AHB access in the first cycle after ``hresetn`` was lost while the register file's reset
@@ -166,8 +167,7 @@ top-level testbench, named as in its case generator.
        the next one in the western channels.
      - None. Each channel still latches one whole set, and for a frame that starts within the
        transfer time of a write either set is correct in each channel.
-     - bench run settings, which writes channel settings in mid-frame only, so the split itself is
-       not exercised
+     - bench run settings (profile writes stepped across frame starts, every split pattern seen)
 
 The review also noted that event counters kept in hclk would miss events from
 frames that overrun every 8 cycles, so the counters count in clk_core and reach
