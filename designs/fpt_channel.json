@@ -73,9 +73,9 @@
     "config": "flow/fpt_channel/config.mk",
     "sdc": [
       "flow/fpt_channel/clock_func.sdc",
+      "flow/fpt_channel/flow_mode.sdc",
       "flow/fpt_channel/drivers.sdc",
-      "flow/fpt_channel/ports.sdc",
-      "flow/fpt_channel/mode_func.sdc"
+      "flow/fpt_channel/ports.sdc"
     ]
   },
   "goal": {

@@ -12,11 +12,20 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 
 [[mode]]
 name = "func"
-sdc = ["flow/fpt_channel/clock_func.sdc", "flow/fpt_channel/drivers.sdc", "flow/fpt_channel/ports.sdc", "flow/fpt_channel/mode_func.sdc"]
+sdc = ["flow/fpt_channel/clock_func.sdc", "flow/fpt_channel/mode_func.sdc", "flow/fpt_channel/drivers.sdc", "flow/fpt_channel/ports.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/fpt_channel/clock_shift.sdc", "flow/fpt_channel/drivers.sdc", "flow/fpt_channel/ports.sdc", "flow/fpt_channel/mode_shift.sdc"]
+sdc = ["flow/fpt_channel/clock_shift.sdc", "flow/fpt_channel/mode_shift.sdc", "flow/fpt_channel/drivers.sdc", "flow/fpt_channel/ports.sdc"]
+
+# Port budgets of the partition. Every port is registered here and again in the top, so
+# the top keeps 400 ps of each period on its side of the boundary.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,176 @@
+# Cerussite-FPT implementation
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+
+BUILD := $(CURDIR)/build/flow
+FLOW_DIR := $(CURDIR)/flow
+design_files = $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))"))
+
+# The platform sets its own list after the design's, so ours goes on the command line.
+# DFFHQx4 has no scan twin, and the scan swap needs every flop as DFFHQN.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
+	FLOW_DIR=$(FLOW_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+.PHONY: all check check-flow check-function check-model check-channel-function check-top-function check-fourstate \
+	check-channel check-top channel-masks channel-masks-bad \
+	channel-synth channel-floorplan channel-place channel-size channel-check channel-check-bad \
+	channel-timing channel-image channel-early channel-abstract \
+	top-synth top-floorplan top-place top-timing top-image top-check top-early clean
+
+all: channel-place top-place
+
+# Landing checks: model tests, the sign-off groups that need only the sources, the own
+# checks with their bad inputs, the partition through global placement with its floorplan
+# check, and the constraints of both levels. The function checks and the flow run side by side.
+check:
+	$(MAKE) -j2 check-function check-flow
+
+check-flow:
+	$(MAKE) -j1 check-channel
+	$(MAKE) -j1 check-top
+
+check-function:
+	$(MAKE) -j1 check-model check-channel-function check-top-function check-fourstate
+
+check-model:
+	python3 -m pytest -q model
+
+check-channel-function:
+	signoff run signoff/fpt_channel.toml --only lock,design,bench,coverage,mutants --out build/ci/fpt_channel
+
+check-top-function:
+	signoff run signoff/fpt_top.toml --only lock,design,bench,coverage,mutants --out build/ci/fpt_top
+
+check-fourstate:
+	scripts/fourstate/run.sh
+	scripts/fourstate/selftest.sh
+
+check-channel: channel-place channel-check channel-check-bad channel-masks channel-masks-bad channel-early
+
+check-top: top-early
+
+# Channel partition
+CHANNEL_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fpt_channel/config.mk \
+	RTL_FILES="$(call design_files,fpt_channel)" FLOW_SDC=$(BUILD)/fpt_channel/flow.sdc
+CHANNEL_RESULTS = $(BUILD)/results/asap7/fpt_channel/base
+CHANNEL_PLACED = $(CHANNEL_RESULTS)/3_3_place_gp.odb
+
+# The flow reads the functional constraints with its own mode file, sign-off each mode.
+$(BUILD)/fpt_channel/flow.sdc: flow/fpt_channel/clock_func.sdc flow/fpt_channel/flow_mode.sdc flow/fpt_channel/drivers.sdc flow/fpt_channel/ports.sdc
+	mkdir -p $(dir $@)
+	cat $^ > $@
+
+channel-synth: $(BUILD)/fpt_channel/flow.sdc
+	$(CHANNEL_FLOW) synth
+
+channel-floorplan: $(BUILD)/fpt_channel/flow.sdc
+	$(CHANNEL_FLOW) floorplan
+
+channel-place: $(BUILD)/fpt_channel/flow.sdc
+	$(CHANNEL_FLOW) $(CHANNEL_PLACED)
+
+channel-size:
+	SIZE_DB=$(CHANNEL_RESULTS)/2_floorplan.odb CORE_TARGET=52 CORE_ASPECT=1.5 \
+	openroad -no_init -no_splash -exit flow/common/core_size.tcl
+
+channel-check:
+	CHECK_LEVEL=fpt_channel CHECK_CONFIG=flow/fpt_channel/config.mk \
+	CHECK_FLOORPLAN=$(CHANNEL_RESULTS)/2_floorplan.odb CHECK_PLACED=$(CHANNEL_PLACED) \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The check on a damaged copy must fail on exactly the rules that were broken.
+channel-check-bad:
+	mkdir -p $(BUILD)/damaged
+	DAMAGE_IN=$(CHANNEL_PLACED) DAMAGE_OUT=$(BUILD)/damaged/3_3_place_gp.odb \
+	openroad -no_init -no_splash -exit scripts/damage_floorplan.tcl
+	CHECK_LEVEL=fpt_channel CHECK_CONFIG=flow/fpt_channel/config.mk \
+	CHECK_FLOORPLAN=$(CHANNEL_RESULTS)/2_floorplan.odb CHECK_PLACED=$(BUILD)/damaged/3_3_place_gp.odb \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/damaged/check.log || true
+	cat $(BUILD)/damaged/check.log
+	test "$$(grep '^FAIL' $(BUILD)/damaged/check.log | cut -d: -f1 | tr '\n' ' ')" = \
+	  "FAIL pin_side FAIL macro_orientation FAIL scan_chains "
+
+# The background write-mask registers that the revised design needs must survive synthesis.
+channel-masks:
+	MASK_DB=$(CHANNEL_PLACED) openroad -no_init -no_splash -exit scripts/check_mask_registers.tcl
+
+channel-masks-bad:
+	mkdir -p $(BUILD)/damaged
+	DAMAGE_IN=$(CHANNEL_PLACED) DAMAGE_OUT=$(BUILD)/damaged/masks.odb \
+	openroad -no_init -no_splash -exit scripts/damage_mask_registers.tcl
+	! MASK_DB=$(BUILD)/damaged/masks.odb openroad -no_init -no_splash -exit scripts/check_mask_registers.tcl
+
+channel-timing: $(BUILD)/fpt_channel/flow.sdc
+	$(CHANNEL_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/stage_timing.tcl \
+	  RUN_LOG_NAME_STEM=timing_3_3_place_gp TIMING_STAGE=3_3_place_gp
+
+channel-image:
+	mkdir -p $(BUILD)/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(CHANNEL_PLACED) IMAGE_FILE=$(BUILD)/images/fpt_channel_placed.png \
+	openroad -no_init -no_splash -exit flow/common/layout_image.tcl
+
+channel-early:
+	signoff run signoff/fpt_channel.toml --early $(CHANNEL_PLACED)
+
+# Abstract of the placed partition for the top, one session for each corner
+CHANNEL_ABSTRACT_STAGE ?= 3_3_place_gp
+CHANNEL_VIEWS = $(CHANNEL_RESULTS)/fpt_channel.lef \
+	$(foreach corner,WC TC BC,$(CHANNEL_RESULTS)/fpt_channel_$(corner).lib)
+CHANNEL_VIEW_SDC = $(CURDIR)/flow/fpt_channel/clock_func.sdc $(CURDIR)/flow/fpt_channel/ports.sdc
+
+$(CHANNEL_VIEWS) &: $(CHANNEL_RESULTS)/$(CHANNEL_ABSTRACT_STAGE).odb $(CHANNEL_VIEW_SDC)
+	for corner in WC TC BC; do \
+	  $(CHANNEL_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNERS=$$corner ABSTRACT_STAGE=$(CHANNEL_ABSTRACT_STAGE) VIEW_SDC="$(CHANNEL_VIEW_SDC)" || exit 1; \
+	done
+
+$(CHANNEL_RESULTS)/$(CHANNEL_ABSTRACT_STAGE).odb: $(BUILD)/fpt_channel/flow.sdc
+	$(CHANNEL_FLOW) $@
+
+channel-abstract: $(CHANNEL_VIEWS)
+
+# Top level
+# The partition is read as its abstract, so its own RTL stays out of the top's synthesis,
+# all but the clock gate that both levels use.
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fpt_top/config.mk \
+	RTL_FILES="$(filter-out $(filter-out %/clock_gate.sv,$(call design_files,fpt_channel)),$(call design_files,fpt_top))" \
+	FLOW_SDC=$(BUILD)/fpt_top/flow.sdc
+TOP_RESULTS = $(BUILD)/results/asap7/fpt_top/base
+TOP_PLACED = $(TOP_RESULTS)/3_3_place_gp.odb
+
+$(BUILD)/fpt_top/flow.sdc: flow/fpt_top/clock_func.sdc flow/fpt_top/flow_mode.sdc flow/fpt_top/drivers.sdc flow/fpt_top/ports.sdc
+	mkdir -p $(dir $@)
+	cat $^ > $@
+
+top-synth: $(BUILD)/fpt_top/flow.sdc $(CHANNEL_VIEWS)
+	$(TOP_FLOW) synth
+
+top-floorplan: $(BUILD)/fpt_top/flow.sdc $(CHANNEL_VIEWS)
+	$(TOP_FLOW) floorplan
+
+top-place: $(BUILD)/fpt_top/flow.sdc $(CHANNEL_VIEWS)
+	$(TOP_FLOW) $(TOP_PLACED)
+
+top-timing: $(BUILD)/fpt_top/flow.sdc
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/stage_timing.tcl \
+	  RUN_LOG_NAME_STEM=timing_3_3_place_gp TIMING_STAGE=3_3_place_gp
+
+top-image:
+	mkdir -p $(BUILD)/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(TOP_PLACED) IMAGE_FILE=$(BUILD)/images/fpt_top_placed.png \
+	openroad -no_init -no_splash -exit flow/common/layout_image.tcl
+
+top-check:
+	CHECK_LEVEL=fpt_top CHECK_CONFIG=flow/fpt_top/config.mk \
+	CHECK_FLOORPLAN=$(TOP_RESULTS)/2_floorplan.odb CHECK_PLACED=$(TOP_PLACED) \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+top-early: top-synth
+	signoff run signoff/fpt_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+clean:
+	rm -rf $(BUILD)
