@@ -1,0 +1,51 @@
+====
+Runs
+====
+
+Every run that decided something, newest last. Slack is at SS (setup) and FF (hold) with the flow's
+constraints, 5% derate and the clock uncertainties. Before the clock tree, clocks are ideal, so hold
+figures only show where hold buffers will go.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - place-1
+     - fpt_channel
+     - global placement
+     - +113.4
+     - 0
+     - -14.4
+     - not routed
+     - not routed
+     - 3,063 after the scan swap
+     - `Partition placement <place-1.rst>`_
+   * - place-1
+     - fpt_top
+     - global placement
+     - +182.0
+     - 0
+     - -67.2
+     - not routed
+     - not routed
+     - not recorded
+     - `Top placement <place-1.rst>`_
+   * - bench-1
+     - both
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Bench, coverage and mutants <bench-mutants-1.rst>`_
