@@ -108,7 +108,7 @@ top-level testbench, named as in its case generator.
      - With profiles on at TRACK_BINS = 24, a 32-bin window of 5 pulses drops about two reports a
        frame.
      - The specification gives the shortest frame without dropped reports, and drops are counted.
-     - bench run overrun (that frame with eight profiles, and one pulse shorter)
+     - bench run overrun (16-bin frames of 14 pulses with eight profiles, and of 13 pulses)
    * - DR-15
      - serious
      - After a clk_core reset or a late enable the timebase either never started or took a beat in

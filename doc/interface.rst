@@ -177,7 +177,8 @@ word is transferred at a clk_core edge with ``m_axis_tvalid`` and
 except by ``rst_core_n``. ``m_axis_tready`` may stay low for any time.
 
 A packet is header 0, header 1 and, with profiles on, TRACK_BINS/2 window words,
-with ``m_axis_tlast`` on its final word. Bits 63:61 of header 0 hold the channel
+with ``m_axis_tlast`` on its final word. At the default TRACK_BINS = 24 a packet
+has 2 words, or 14 with the profile. Bits 63:61 of header 0 hold the channel
 number. The fields are given in the *Cerussite-FPT specification*, section
 "Report packet". Packets are never interleaved, and the packets of one channel
 leave in frame order.

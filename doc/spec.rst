@@ -41,7 +41,7 @@ Terms
      - Threshold factor, 8 bits unsigned with 4 fraction bits (0x10 is 1.0).
    * - TRACK_BINS
      - Bins in the captured window around the crossing, a parameter of ``fpt_channel``
-       (12, 16, 20 or 24, default 16).
+       (12, 16, 20 or 24, default 24).
 
 Data flow
 =========
@@ -221,7 +221,18 @@ Window capture
 A window of TRACK_BINS magnitudes is captured around the first crossing, starting
 s = c - TRACK_BINS/4. Window bin j holds mag[s + j] when 0 <= s + j < W and 0
 otherwise. A dump without a detection (LOAD, LEARN, or DETECT with no crossing)
-gives a window of zeros.
+gives a window of zeros. At the default TRACK_BINS = 24 the window starts 6 bins
+before the crossing and ends 17 bins after it, so a crossing at bin 8 captures
+bins 2 to 25.
+
+The window length was left open from 12 to 24 bins until the partition had been
+synthesized, to be set where the partition comes nearest to the estimate of
+26,000 cells. The first synthesis of the partition (ORFS synthesis in ASAP7 with
+the flow's settings) gave 23,320 cells at TRACK_BINS = 16 and 26,040 at 24. The
+partition placed 22,222 cells at 16, so we expect about 24,800 placed cells at
+24. We therefore chose 24. It adds one cycle to the busy time without the
+profile and four with it, and the cycles per pulse do not change (section
+`Figures from the RTL`_).
 
 Tracker
 -------
@@ -342,17 +353,19 @@ LEARN (with detected 0). Reports of one channel leave in frame order.
      - window bin 2j in bits 31:0 and bin 2j+1 in bits 63:32, zero-extended, for j = 0 to
        TRACK_BINS/2 - 1, only with the profile bit
 
-``rpt_tlast`` marks the final word of a packet.
+``rpt_tlast`` marks the final word of a packet. At the default TRACK_BINS = 24 a
+packet has 2 words without the profile and 2 + 12 = 14 words with it.
 
 Report FIFO and credits
 -----------------------
 
 ``report_fifo`` holds exactly one packet of the longest kind (2 + TRACK_BINS/2
-words). The sequencer pushes a report only when the previous packet has left the
-FIFO completely, so a report that is formed while any word of the previous one
-is still waiting is dropped and ``sts_report_drop`` pulses. ``sts_frame_done``
-pulses for every packet formed, sent or dropped, and ``sts_locked`` holds the
-locked bit of the last packet formed.
+words, so 14 words at the default). The sequencer pushes a report only when the
+previous packet has left the FIFO completely, so a report that is formed while
+any word of the previous one is still waiting is dropped and
+``sts_report_drop`` pulses. ``sts_frame_done`` pulses for every packet formed,
+sent or dropped, and ``sts_locked`` holds the locked bit of the last packet
+formed.
 
 Every functional partition port is registered inside the partition and again in
 the top, so a ready signal would be four cycles late. The FIFO therefore sends
@@ -720,14 +733,15 @@ Budgets
    * - accumulator loop
      - 4 of 7 cycles (section `Accumulation`_)
    * - report latency, 512 bins
-     - 185 to 192 of 300 cycles (section `Figures from the RTL`_)
+     - 186 to 193 of 300 cycles (section `Figures from the RTL`_)
    * - shortest frame without overrun
      - P x W/2 >= B (section `Sequencing`_)
    * - shortest frame without dropped reports
-     - with profiles on, 8 x (2 + TRACK_BINS/2) stream words per frame, 80 at TRACK_BINS = 16 and
-       112 at 24, because the collector leaves no gap between packets
+     - with profiles on, 8 x (2 + TRACK_BINS/2) stream words per frame, 112 at the default
+       TRACK_BINS = 24 (80 at 16), because the collector leaves no gap between packets
    * - cells
-     - 26,000 per partition at TRACK_BINS = 16, 12,000 in the top
+     - 26,000 per partition (26,040 in its first synthesis at TRACK_BINS = 24), 12,000 in the
+       top
    * - static drop
      - 0.5% in the partition, 2.5% in the top, at 4 mW per SRAM
    * - SLVT
@@ -738,7 +752,7 @@ Figures from the SRAM model are estimates, because its view is typical only.
 Figures from the RTL
 --------------------
 
-The figures below follow from the RTL at the default TRACK_BINS = 16. Those
+The figures below follow from the RTL at the default TRACK_BINS = 24. Those
 marked measured are printed by the testbench, and those marked derived are
 counted from the pipeline and checked by the testbench only where a run depends
 on them. Cycle counts are in clk_core unless stated. The partition's cycle 0 is
@@ -756,14 +770,14 @@ the cycle in which a frame's end beat is at the partition's input ports.
      - measured in the workload run (``FIGURE pulse_cycles``)
    * - report latency, end beat at the pins to the first word of channel c's report accepted,
        idle collector and ``m_axis_tready`` high
-     - 6 + (W/4 + S + T + 14) + (11 - c), which is W/4 + 64 - c, so 185 to 192 at 512 bins
-     - measured 185 in the workload run (``FIGURE report_latency_cycles``, channel 7 first),
+     - 6 + (W/4 + S + T + 14) + (11 - c), which is W/4 + 65 - c, so 186 to 193 at 512 bins
+     - measured 186 in the workload run (``FIGURE report_latency_cycles``, channel 7 first),
        the terms derived
    * - pins to the partition ports, every channel
      - 6 (pin register, timebase, trunk, half, quarter, partition input register)
      - derived
    * - partition, cycle 0 to the first ``rpt_tvalid``
-     - W/4 + S + T + 14, with S = 7 and T = 26, so W/4 + 47
+     - W/4 + S + T + 14, with S = 8 and T = 26, so W/4 + 48
      - derived
    * - partition output to ``m_axis_tvalid``
      - 11 - c
@@ -772,8 +786,8 @@ the cycle in which a frame's end beat is at the partition's input ports.
      - T = 26
      - derived
    * - busy time B, the least spacing of two accepted end beats
-     - W/4 + 10 + max(43, S + T + 12, S + T + 1 + words), with words = 2, or 2 + TRACK_BINS/2 with
-       the profile, so W/4 + 55 with or without the profile
+     - W/4 + 10 + max(43, S + T + 12, S + T + 1 + words), with words = 2, or 2 + TRACK_BINS/2 = 14
+       with the profile, so W/4 + 56 without and W/4 + 59 with the profile
      - derived, the overrun run checks it at 16 and 64 bins
    * - collector gap between packets at saturation
      - 0
@@ -840,47 +854,75 @@ cycles after the last dump group, and T does not change.
      - W/4 + 59
      - W/4 + 48
 
-At TRACK_BINS = 16 the shortest frames at full rate are the following. The last
-column is for eight channels with profiles, which fill the stream with 80 words
+At TRACK_BINS = 24 the shortest frames at full rate are the following. The last
+column is for eight channels with profiles, which fill the stream with 112 words
 a frame.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 16 22 22
+   :widths: 13 13 12 12 16 16 18
 
    * - window_code
      - W (bins)
-     - B
-     - pulses without overrun
+     - B, profile off
+     - B, profile on
+     - pulses without overrun, profile off
+     - pulses without overrun, profile on
      - pulses without dropped reports
    * - 0
      - 16
-     - 59
+     - 60
+     - 63
      - 8
-     - 10
+     - 8
+     - 14
    * - 1
      - 32
-     - 63
+     - 64
+     - 67
      - 4
      - 5
+     - 7
    * - 2
      - 48
-     - 67
-     - 3
-     - 4
-   * - 3
-     - 64
+     - 68
      - 71
      - 3
      - 3
-   * - 4 to 12
-     - 80 to 208
-     - 75 to 107
+     - 5
+   * - 3
+     - 64
+     - 72
+     - 75
+     - 3
+     - 3
+     - 4
+   * - 4 and 5
+     - 80 and 96
+     - 76 and 80
+     - 79 and 83
      - 2
      - 2
-   * - 13 to 31
-     - 224 to 512
-     - 111 to 183
+     - 3
+   * - 6 to 12
+     - 112 to 208
+     - 84 to 108
+     - 87 to 111
+     - 2
+     - 2
+     - 2
+   * - 13
+     - 224
+     - 112
+     - 115
+     - 1
+     - 2
+     - 2
+   * - 14 to 31
+     - 240 to 512
+     - 116 to 184
+     - 119 to 187
+     - 1
      - 1
      - 1
 
@@ -964,8 +1006,10 @@ learned at all.
 Worked frames
 -------------
 
-One channel at W = 16, P = 2, k = 4 and scale 0x40 (4.0). The sum of bin b is
-b + 3 plus the change listed. The same numbers are in the model's tests.
+One channel at W = 16, P = 2, k = 4, scale 0x40 (4.0) and the default
+TRACK_BINS = 24. The sum of bin b is b + 3 plus the change listed. The model's
+tests run the same frames at TRACK_BINS = 16, where only the window and the
+profile words differ (the window then starts at bin 4 and holds 16 bins).
 
 1. Frame 0 (LOAD) has no change. The background becomes (b + 3) x 64. The report
    is header 0 = 0x6000 (learning, profile) and header 1 = 0.
@@ -975,8 +1019,8 @@ b + 3 plus the change listed. The same numbers are in the model's tests.
    magnitudes is 30, the mean floor(30/16) = 1 and thr = (1 x 64) >> 4 = 4. The
    peak is 20.
 3. Frame 2 (DETECT) adds 2, 50, 30 and 6 in bins 7 to 10. The magnitudes are 2,
-   50, 31 (fg = 2000) and 6. Bins 8, 9 and 10 are above 4, so c = 8, s = 4, and
-   the window is 0, 0, 0, 2, 50, 31, 6 and nine zeros. The mean is
+   50, 31 (fg = 2000) and 6. Bins 8, 9 and 10 are above 4, so c = 8, s = 2, and
+   the window is 0, 0, 0, 0, 0, 2, 50, 31, 6 and fifteen zeros. The mean is
    floor(89/16) = 5, so the next threshold is 20.
 
 Tracker loop
@@ -992,7 +1036,7 @@ tau_fine = 8192 + 111 + 27 = 8330. The report carries tau = 8330 >> 4 = 520
 (8.125 bins), restarted and not locked. Its header 0 is 0x0000_0002_0208_2A08.
 
 In frame 3 the magnitudes of bins 8 and 9 are 51 and 39. Now e = 520 - 32 = 488,
-so iE = 7 and f = 40, all three bins lie in the window 4 to 19, and
+so iE = 7 and f = 40, all three bins lie in the window 2 to 25, and
 
    E = 0 x 24 + 51 x 40 = 2040, L = 51 x 24 + 39 x 40 = 2784,
 
@@ -1000,9 +1044,9 @@ q = trunc(744 x 1024 / 4824) = 157, the velocity is 27 + 19 = 46 and
 tau_fine = 8330 + 78 + 46 = 8454, or tau = 528 (8.25 bins), locked.
 
 If instead the crossing moves to bin 10 while bins 7 to 9 fall to 0, the needed
-bins still lie in the window 6 to 21, E + L = 0, and the loop holds. A crossing
+bins still lie in the window 4 to 27, E + L = 0, and the loop holds. A crossing
 far enough away that iE leaves the window restarts the loop at the new crossing
-(with tau at bin 200 and a crossing at 206, s = 202 > iE = 199).
+(with tau at bin 200 and a crossing at 206, s = 200 > iE = 199).
 
 ECO revision
 ============

@@ -2,7 +2,7 @@
 // Every input is registered at the south edge (A0) and every output comes from a flop. The
 // reset is registered once at the input and then once more per unit to limit its fanout.
 module fpt_channel #(
-  parameter int TRACK_BINS = 16,
+  parameter int TRACK_BINS = 24,
   parameter int RPT_CREDITS = 8
 ) (
   input  logic        clk_core,

@@ -585,12 +585,13 @@ def overrun(case):
         case.counters()
 
     # Frames of exactly the busy time and one cycle less, the end beat delayed by idle cycles.
-    # Two channels report profiles, which may lengthen their busy time.
+    # Two channels report profiles, which may lengthen their busy time, so each busy time gets
+    # both frame lengths.
     profile = 0x81
     for window_code in (0, 3):
         bins = window_bins(window_code)
         limits = [busy(case, window_code, (profile >> c) & 1) for c in range(8)]
-        for length in (max(limits), min(limits) - 1):
+        for length in sorted({limit - edge for limit in limits for edge in (0, 1)}, reverse=True):
             pulses = length // (bins // 2)
             gap = length - pulses * bins // 2
             case.note(f"{bins}-bin frames of exactly {length} cycles ({pulses} pulses and {gap} idle cycles)")
@@ -628,8 +629,8 @@ def overrun(case):
     case.drain()
     case.counters(some_drops=stream_bound)
 
-    # 64-bin frames of one pulse end every 32 cycles against a busy time of 71, so only every
-    # third frame is accepted. The channels are disabled for one frame right after an accepted
+    # 64-bin frames of one pulse end every 32 cycles against a busy time of 65 to 96 cycles, so only
+    # every third frame is accepted. The channels are disabled for one frame right after an accepted
     # one, so the frame that asks for the background reload overruns, and so do the two frames
     # after the reload. Detection must still start with the third completed dump.
     window_code = 3
@@ -639,6 +640,8 @@ def overrun(case):
                  configs=random_configs(case))
     half = window_bins(window_code) // 2
     limits = [busy(case, window_code, (profile >> c) & 1) for c in range(8)]
+    if not all(2 * half < limit <= 3 * half for limit in limits):
+        raise RuntimeError(f"busy times {limits} do not accept exactly every third frame")
     accepted_end = [None] * 8
     position = [r.randrange(12, 52) * 64 for _ in range(8)]
     frames = []
@@ -1074,10 +1077,11 @@ def reset_hold(case):
     case.drain()
     case.counters()
 
+    # Eight profiles at 16 bins, so the frames must also be long enough for the stream
     case.note("AHB writes and reads with clk_core stopped")
     case.clock(False)
     case.write(WINDOW, 0)
-    case.write(PULSES, shortest(case, 0, 1))
+    case.write(PULSES, max(shortest(case, 0, 1), shortest_no_drop(0, case.track_bins)) - 1)
     case.write(PROFILE, 0xFF)
     for c, (shift, scale) in enumerate(random_configs(case)):
         case.write(ch_config(c), shift | (scale << 8))

@@ -41,13 +41,13 @@ export IO_CONSTRAINTS = $(FLOW_DIR)/fpt_channel/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 
 # Outline
-# The first synthesis gave 3,063 um2 of cells once the 3,578 flops were swapped to SDFH
-# (1,304 um2 of them), 40 um2 of taps and 1,685 um2 in the six register files, so
-# 4,788 um2 in all. At 52% that asks for 9,207 um2, which we build as 79.056 by
-# 116.64 um (51.9%), about two thirds as wide as high so that three macros stack in
-# each column above the south band. make channel-size repeats the sum.
-export CORE_AREA = 0.54 1.08 79.596 117.72
-export DIE_AREA = 0 0 80.136 118.8
+# The first synthesis at TRACK_BINS = 24 gave 3,382 um2 of cells once the flops were
+# swapped to SDFH (1,473 um2 of them), 39 um2 of taps and 1,685 um2 in the six register
+# files, so 5,106 um2 in all. At 52% that asks for 9,819 um2, which we build as 81.216 by
+# 120.96 um (52.0%), about two thirds as wide as high so that three macros stack in each
+# column above the south band. make channel-size repeats the sum.
+export CORE_AREA = 0.54 1.08 81.756 122.04
+export DIE_AREA = 0 0 82.296 123.12
 
 # Macros and power grid
 # Rows stop 1.512 um (28 sites) short of the register files, which leaves the pin side

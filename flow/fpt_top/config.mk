@@ -38,13 +38,13 @@ export IO_CONSTRAINTS = $(FLOW_DIR)/fpt_top/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/fpt_top/floorplan.tcl
 
 # Outline
-# Eight partitions of 80.136 by 118.8 um stand in one row with 10.152 um channels, the
+# Eight partitions of 82.296 by 123.12 um stand in one row with 10.152 um channels, the
 # first 4.752 um from the west die edge. The spine below them is 22.68 um high and holds
 # all top logic, about a quarter full. It reaches 34 um past the row in the east for the
-# fabric pins, the stream output and the register file, which makes the die 751.68 by
-# 143.64 um.
-export CORE_AREA = 0.54 1.08 751.14 142.56
-export DIE_AREA = 0 0 751.68 143.64
+# fabric pins, the stream output and the register file, which makes the die 768.96 by
+# 147.96 um.
+export CORE_AREA = 0.54 1.08 768.42 146.88
+export DIE_AREA = 0 0 768.96 147.96
 
 # Partitions and power grid
 export MACRO_ROWS_HALO_X = 0.54

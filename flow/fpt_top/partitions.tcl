@@ -5,10 +5,11 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # Eight unrotated partitions stand in one row along the north core edge, channel 0 in the
-# west, with plain channels of 10.152 um between them. Their origins lie on multiples of
-# 0.432 um, so that their M5 pins meet the top's M5 tracks.
+# west, with plain channels of 10.152 um between them. Their origins must lie on multiples
+# of 0.432 um, so that their M5 pins meet the top's M5 tracks.
 set first [expr {round(4.752 * $dbu)}]
-set pitch [expr {round(90.288 * $dbu)}]
+set gap [expr {round(10.152 * $dbu)}]
+set site [expr {round(0.432 * $dbu)}]
 
 set partitions [dict create]
 foreach inst [$block getInsts] {
@@ -21,6 +22,10 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $partitions] != 8} {
   error "expected eight partitions, found [dict size $partitions]"
+}
+set pitch [expr {[[[dict get $partitions 0] getMaster] getWidth] + $gap}]
+if {$pitch % $site != 0} {
+  error "partition pitch [expr {double($pitch) / $dbu}] um is off the 0.432 um grid"
 }
 
 for {set channel 0} {$channel < 8} {incr channel} {
