@@ -100,8 +100,9 @@ top-level testbench, named as in its case generator.
      - sign-off clocks at the partition
    * - DR-13
      - minor
-     - An outline sized from the plain netlist starts at about 56% after the scan swap.
-     - The outline counts the scan-swapped netlist, 84 x 126 um, and the die is 752 um wide.
+     - An outline sized from the plain netlist starts at about 55% after the scan swap.
+     - The outline counts the scan-swapped netlist, so the partition core is 81.216 x 120.96 um
+       at 52.0%, and the top die is 768.96 x 147.96 um.
      - floorplan check in CI
    * - DR-14
      - minor

@@ -2,8 +2,8 @@
 Cerussite-FPT integration notes
 ===============================
 
-``fpt_top`` is a hard block of 752 x 155 um that sits in a die corner against
-the receiver's ADC strip. All its signal pins are on the south edge, where the
+``fpt_top`` is a hard block of 768.96 x 147.96 um that sits in a die corner
+against the receiver's ADC strip. All its signal pins are on the south edge, where the
 sample bus arrives from the front end and the fabric's route comes in. It holds
 eight ``fpt_channel`` partitions, each a hard macro of its own, and the register
 file, timebase, sample distribution and report collector in a spine along the

@@ -614,8 +614,10 @@ Floorplan
 Partition
 ---------
 
-The partition core is 84 x 126 um. The starting utilization of 52% counts the
-scan-swapped netlist and the macros.
+The partition die is 82.296 x 123.12 um. Its core of 81.216 x 120.96 um is inset
+0.54 um from the east and west edges and 1.08 um from the north and south edges.
+The core was sized from the first synthesis at TRACK_BINS = 24, so that the
+scan-swapped netlist, the taps and the macros fill 52% of it.
 
 .. list-table::
    :header-rows: 1
@@ -623,90 +625,150 @@ scan-swapped netlist and the macros.
 
    * - Item
      - Area
-   * - cells after the scan swap (26,000 cells)
-     - about 3,800 um2
+   * - cells after the scan swap
+     - 3,382 um2, of which 1,473 um2 are scan flops
+   * - taps
+     - 39 um2
    * - six macros of 8.36 x 33.6 um
      - 1,685 um2
-   * - total at 52%
-     - 10,550 um2 of core
-   * - chosen core, 84 x 126 um
-     - 10,584 um2, 51.8%
+   * - total
+     - 5,106 um2, which asks for 9,819 um2 of core at 52%
+   * - core, 81.216 x 120.96 um
+     - 9,824 um2, 52.0%
 
-Scan flops are about 12% larger than plain ones, so an outline sized from the
-plain netlist would start at about 56%.
+The core is about 1.5 times as high as wide, so that three macros stack in each
+column above a band for the logic behind the ports. Its height is rounded to
+2.16 um (eight rows, 45 M4 tracks) and then its width to 0.432 um (eight sites,
+nine M5 tracks). ``make channel-size`` repeats the sum on the floorplan database.
+The swap to SDFH cells makes the flops 25% larger (1,178 um2 before it), so an
+outline sized from the plain netlist would start at about 55%.
 
-The macros stand in two columns flush with the west and east edges, the even
+The macros stand in two columns flush with the west and east core edges, the even
 macros in the west column mirrored (MY) and the odd ones in the east column
 (R0), so all their pins face the central channel. From south to north the rows
 are ``acc0``, ``bg``, ``acc1``, so each bank is next to the background for the
-dump. Three rows with 2 um halos take 3 x 33.6 + 2 x 2 = 104.8 um, flush with the
-north edge, which leaves a 21.2 um band in the south. The central channel is
-84 - 2 x 8.36 - 2 x 2 = 63.3 um wide. The integrator, clutter and threshold logic
-fill the central channel between the macros, and the sequencer, tracker and
-report FIFO sit in the south band behind the ports. The free area for cells is
-about 8,400 um2, so their own density is about 45%.
+dump. Stacked macros are two M4 tracks (0.096 um) apart, which keeps their supply
+rails apart and leaves no row between them. Every macro origin lies on a multiple
+of 0.048 um, which puts all macro pins on M4 tracks. The three rows take
+3 x 33.6 + 2 x 0.096 = 100.992 um and are pushed against the north core edge, so
+after rounding to the track they stand from 21.024 to 122.016 um and leave a
+south band of 19.944 um. The central channel is 81.216 - 2 x 8.36 = 64.496 um
+wide.
+
+Rows stop 1.512 um (28 sites) short of the macros' pin sides and 0.81 um (three
+rows) below the ``acc0`` macros. The gap at the pin side is there for the M4
+escapes and the hold buffers of each macro's 210 signal pins. This leaves
+7,807 um2 of rows, which the cells and taps fill to 44%. The integrator, clutter
+and threshold logic fill the central channel between the macros, and the
+sequencer, tracker and report FIFO sit in the south band behind the ports. Run
+place-2 placed 24,643 cells and 1,383 taps, with 15.1% of the cells in SLVT and
+a setup slack of +118.4 ps at SS before the clock tree.
 
 The partition has 150 signal pins, all on the south edge (76 inputs, 74
-outputs). On M5 at 0.4 um spacing (about eight tracks) they take 60 um of the
-84 um edge, which leaves room between the pins for the M5 straps. From west to
-east the groups are ``smp_*``, ``tb_*``, ``cfg_*``, ``clk_core`` and
-``rst_core_n``, ``sts_*``, ``rpt_*`` and the scan pins, so the report bus is on
-the side of the next collector stage.
+outputs). They stand on M5 tracks, spread evenly with 2 um kept free at each
+corner. The 78.296 um between the corners give 0.522 um per pin, which rounds
+down to ten tracks, so the pitch is 0.48 um and the pins run from 5.388 um to
+76.908 um. From west to east the groups are ``scan_in`` with ``scan_en`` and
+``test_mode``, then ``smp_*``, ``tb_*``, ``clk_core`` with ``rst_core_n``,
+``cfg_*``, ``rpt_*``, ``sts_*`` and ``scan_out``, each bus LSB first, so the
+report bus is on the side of the next collector stage.
 
 Top
 ---
 
-The eight partitions stand unrotated in one row, channel 0 in the west, with
-10 um channels between them. Below them runs the spine, which holds all top
-logic. Each channel's sample pins lie under its partition, and the fabric pins
-lie east of the sample bus, so the collector's output stage and the register
-file sit at the east end of the spine.
+The eight partitions stand unrotated in one row along the north core edge,
+channel 0 in the west. Below them runs the spine, which holds all top logic.
+Each channel's sample pins lie under its partition, and the fabric pins lie east
+of the sample bus, so the collector's output stage and the register file sit at
+the east end of the spine. The core is inset from the die as in the partition,
+0.54 um at the east and west edges and 1.08 um at the north and south edges.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 70
 
    * - Size
      - Derivation
-   * - width 752 um
-     - 8 x 84 + 7 x 10 = 742 um of partitions, and a 5 um margin at the west and east edges
-   * - height 155 um
-     - 5 um margin at the north, 126 um of partitions, 22 um of spine and 2 um at the south edge
-       for pin access
+   * - channels 10.152 um
+     - The partition origins must lie on multiples of 0.432 um, so that the partitions' M5 pins
+       meet the top's M5 tracks. The partition is 82.296 um (190.5 x 0.432 um) wide, and 10.152 um
+       is the narrowest channel of at least 10 um that gives such a pitch (92.448 um). It stays
+       under the 12 um limit.
+   * - width 768.96 um
+     - 4.752 um (11 x 0.432 um) at the west edge, 8 x 82.296 + 7 x 10.152 = 729.432 um of
+       partitions, and 34.776 um past the row in the east for the fabric pins, the stream output
+       and the register file
+   * - height 147.96 um
+     - 1.08 um at the south edge, 22.68 um of spine, 123.12 um of partitions and 1.08 um at the
+       north edge
+
+The channels and the east end of the row carry no logic, so there are no rows,
+taps or rails beside the partitions. Rows stop 0.54 um short of the partitions.
 
 The spine height follows from its wiring. At the east end of channel 7 about 250
 wires run along the spine: the collector bus (66), the timebase tags and
 ``smp_valid`` (33), the channel settings (8 x 14 = 112), the status bits (32) and
 scan and reset. M4 and M6 give 1/0.048 + 1/0.064 = 36 tracks per um, and with half
 of them kept for power and local wiring the bus needs 250 / 18 = 14 um. We add the
-rows for the collector stages, which sit under their partitions, and keep the
-spine at 22 um. The top's 12,000 cells (about 1,900 um2) then fill the spine to
-about 12% on average, with the dense part at the east end.
+rows for the collector stages, which sit under their partitions, and make the
+spine 22.68 um (84 rows) high. In run place-1 the top's 23,495 placed cells took
+about 4,800 um2 with their taps, so the spine's 17,416 um2 (767.88 x 22.68 um) is
+a little over a quarter full.
 
-The top has 340 signal pins on the south edge: 160 of ``smp_data`` in lane order
-(channel 0 at the west end, LSB first), then ``smp_valid``, the stream (67), the
-AHB-Lite port (86), ``hclk`` and ``hresetn``, and the scan pins (22).
-``clk_core`` and ``rst_core_n`` sit between channel 3's and channel 4's sample
-pins, at the middle of the clock trunk. The 20 sample pins of a channel need only
-a few um of its 84 um, and the 178 pins east of the sample bus take 43 um at
-0.24 um spacing (five M5 tracks), within the east half of channel 7's span and
-the margin.
+The top has 340 signal pins on the south edge, on M5 tracks at 0.48 um. Each
+channel's 20 ``smp_data`` pins lie straight under the partition's own sample
+pins, in lane order (channel 0 at the west end, LSB first), so the sample bus
+runs from 13.5 um to 669.756 um. ``clk_core`` and ``rst_core_n`` sit in the
+channel between partitions 3 and 4, at the middle of the clock trunk. The 178
+fabric pins start two pitches east of the last sample pin: ``smp_valid``, the
+stream (67), the AHB-Lite port (86), ``hclk`` and ``hresetn``, and the scan pins
+(22). They take 177 x 0.48 = 84.96 um, from 670.716 um to 755.676 um, which is
+21.5 um past the partition row and 13.3 um short of the east die edge.
 
 Power
 -----
 
-A partition uses M1 and M2 rails, M5 and M6 straps, straps over the macros' M4
-pins, and supply pins (VDD, VSS) on M6. The top adds an M8 and M9 mesh over the
-whole die, joined to the partitions' M6 pins with vias through M7. The supply is
-modelled by bumps at most 40 um apart on each rail, feeding the straps under each
-bump.
+A partition uses M1 and M2 rails, M5 and M6 straps, extra M5 straps over the
+macros' M4 pins, and supply pins (VDD, VSS) on M6. The top repeats that grid
+around the partitions and adds M7 straps and an M8 and M9 mesh over the whole
+die. The M7
+straps reach the partitions' M6 pins with vias. The supply is modelled by bumps
+at most 40 um apart on each rail, feeding the straps under each bump.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Layer
+     - Partition
+     - Top
+   * - M1, M2
+     - 0.018 um rails on every row boundary
+     - as in the partition, on the spine's rows
+   * - M5
+     - 0.12 um straps at a 5.4 um pitch, and at 1.08 um over each macro
+     - 0.12 um straps at 5.4 um
+   * - M6
+     - 0.288 um straps at 5.4 um, supply pins
+     - 0.288 um straps at 5.4 um
+   * - M7
+     -
+     - 0.544 um straps at 10.8 um
+   * - M8, M9
+     -
+     - 1.6 um straps at 20 um, supply pins on M9
+
+The vias from M6 to M7 and from M8 to M9 use cut pitches of 0.078 um and
+0.114 um, because the stock pitches break the V6 and V8 spacing rules of the
+deck.
 
 The static drop of 3% per rail is shared between the levels, 0.5% (3.2 mV at
 0.63 V) inside a partition and 2.5% (15.8 mV) in the top, because their drops
 add. The SRAMs alone draw 6 x 4 mW = 24 mW, or 38 mA, in each partition, about
-2.3 W/mm2 over its 10,584 um2, and 305 mA for all eight. The M8 and M9 straps are
-sized for that density, with the logic's share taken from the workload run's
-activity. The strap pitches are set in the power grid scripts from the IR run.
+2.4 W/mm2 over its 10,132 um2 of die, and 305 mA for all eight. The M8 and M9
+straps are sized for that density, with the logic's share taken from the
+workload run's activity. IR drop has not been run at either level yet, so the
+strap widths and pitches above still have to be confirmed by that run.
 
 Clock tree
 ----------
