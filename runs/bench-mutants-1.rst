@@ -55,6 +55,40 @@ Results
 The twelve runs take about 8 s of simulation together. The only code that no run reaches is the
 clamp of tau at the ends of the range in ``early_late_tracker`` (tau leaving 0 to 511 bins).
 
+At TRACK_BINS = 24
+==================
+
+After the default moved to 24 the cases were regenerated and both levels were run again. One case
+(``reset_hold``) had a 16-bin frame of 9 pulses with eight profiles, below the 14 pulses that 14-word
+packets need to leave the stream without drops, so its reports were dropped as specified and the case
+was lengthened. The overrun run now tests both busy times (with and without profile) and one cycle
+less for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fpt_channel
+     - fpt_top
+   * - lines / branches covered
+     - 99.60 % / 99.14 %
+     - 99.74 % / 99.41 %
+   * - mutants caught, all
+     - 29 of 30
+     - 28 of 30
+   * - mutants caught, control
+     - 18 of 20 (one more proved equivalent)
+     - 18 of 20
+   * - pulse_cycles
+     - 256
+     - 256
+   * - report_latency_cycles
+     - 186 (62 to 187 over the runs)
+     - 186 (62 to 187 over the runs)
+
+No survivor is new. The tracker's velocity clamp and its clamp of tau at 0 stay unreached, since they
+need hundreds of saturating frames.
+
 Survivors answered
 ==================
 

@@ -39,13 +39,33 @@ figures only show where hold buffers will go.
      - not routed
      - not recorded
      - `Top placement <place-1.rst>`_
+   * - place-2
+     - fpt_channel
+     - global placement
+     - +118.4
+     - 0
+     - -14.3
+     - not routed
+     - not routed
+     - 3,382 after the scan swap
+     - `Placement at TRACK_BINS = 24 <place-2.rst>`_
+   * - place-2
+     - fpt_top
+     - global placement
+     - +136.1
+     - 0
+     - -74.4
+     - not routed
+     - not routed
+     - 4,772 placed
+     - `Placement at TRACK_BINS = 24 <place-2.rst>`_
    * - bench-1
      - both
      - bench, coverage, mutants
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - `Bench, coverage and mutants <bench-mutants-1.rst>`_

@@ -1,15 +1,12 @@
-=======================================
+========================================
 First placement of the partition and top
-=======================================
+========================================
 
 Both levels were taken from the trial netlist through global placement with ``make channel-place``
 and ``make top-place`` (8 threads), on the commit that added the flow.
 
 Partition
 =========
-
-.. image:: images/fpt_channel_placed.png
-   :width: 300
 
 Yosys maps the partition to 23,314 cells (3,572 flops, 12 clock gates, 19% SLVT) at the default
 ``TRACK_BINS`` of 16. After the scan swap the cells take 3,063 um2, the taps 40 um2 and the six macros
@@ -42,7 +39,7 @@ clock tree is expected to cover it.
 Top
 ===
 
-.. image:: images/fpt_top_placed.png
+.. image:: images/fpt_top_place1.png
    :width: 600
 
 The top reads the partition as an abstract with timing views from the placed partition (ideal clocks,
