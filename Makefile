@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_DIR=$(FLOW_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 .PHONY: all check check-flow check-function check-model check-channel-function check-top-function check-fourstate \
-	check-channel check-top channel-masks channel-masks-bad \
+	check-channel check-top channel-masks channel-masks-bad channel-vt channel-vt-bad top-vt \
 	channel-synth channel-floorplan channel-place channel-size channel-check channel-check-bad \
 	channel-timing channel-image channel-early channel-abstract \
 	top-synth top-floorplan top-place top-timing top-image top-check top-early clean
@@ -49,7 +49,8 @@ check-fourstate:
 	scripts/fourstate/run.sh
 	scripts/fourstate/selftest.sh
 
-check-channel: channel-place channel-check channel-check-bad channel-masks channel-masks-bad channel-early
+check-channel: channel-place channel-check channel-check-bad channel-masks channel-masks-bad \
+	channel-vt channel-vt-bad channel-early
 
 check-top: top-early
 
@@ -103,6 +104,16 @@ channel-masks-bad:
 	DAMAGE_IN=$(CHANNEL_PLACED) DAMAGE_OUT=$(BUILD)/damaged/masks.odb \
 	openroad -no_init -no_splash -exit scripts/damage_mask_registers.tcl
 	! MASK_DB=$(BUILD)/damaged/masks.odb openroad -no_init -no_splash -exit scripts/check_mask_registers.tcl
+
+# SLVT share of the placed cells
+channel-vt:
+	VT_DB=$(CHANNEL_PLACED) openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
+
+channel-vt-bad:
+	mkdir -p $(BUILD)/damaged
+	DAMAGE_IN=$(CHANNEL_PLACED) DAMAGE_OUT=$(BUILD)/damaged/vt.odb \
+	openroad -no_init -no_splash -exit scripts/damage_vt_share.tcl
+	! VT_DB=$(BUILD)/damaged/vt.odb openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
 
 channel-timing: $(BUILD)/fpt_channel/flow.sdc
 	$(CHANNEL_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/stage_timing.tcl \
@@ -168,6 +179,9 @@ top-check:
 	CHECK_LEVEL=fpt_top CHECK_CONFIG=flow/fpt_top/config.mk \
 	CHECK_FLOORPLAN=$(TOP_RESULTS)/2_floorplan.odb CHECK_PLACED=$(TOP_PLACED) \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+top-vt:
+	VT_DB=$(TOP_PLACED) openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
 
 top-early: top-synth
 	signoff run signoff/fpt_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
