@@ -2,13 +2,11 @@
 Cerussite-FPT design review
 ===========================
 
-The plan was reviewed before any design work by reviewers who had no part in it
-and who had only the requirements and the plan. They worked concrete cases
-through it and reported each fault with a case that fails, and the plan was then
-fixed. DR-1 to DR-14 are their findings. DR-15 to DR-20 came from a second review
-of the plan, and DR-21 and DR-22 came up while the RTL was written. They
-were handled the same way. The bench runs in the last column are runs of the
-top-level testbench, named as in its case generator.
+The plan was reviewed before any design work, from the customer's requirements and the plan
+alone. Each finding below is a concrete case that fails, worked step by step through the plan, and
+the plan was then fixed. DR-1 to DR-14 come from that review, DR-15 to DR-20 from a second review of
+the plan, and DR-21 and DR-22 came up while the RTL was written. The bench runs in the last column
+are runs of the top-level testbench, named as in its case generator.
 
 .. list-table::
    :header-rows: 1
