@@ -43,7 +43,7 @@ make check
 
 This runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 the four-state simulation and its self-test, the partition's flow through global placement with the
-floorplan and mask-register checks (each also on a damaged copy, where it must fail), and
+floorplan, mask-register and SLVT-share checks (each also on a damaged copy, where it must fail), and
 `signoff run --early` at both levels. CI runs it through `.ci/run`, which installs the Python packages
 first.
 
@@ -65,7 +65,7 @@ KLayout, and Python 3.11 with pytest, numpy and docutils.
 | `model/` | bit-exact reference model and its tests |
 | `tests/` | case generator (`gen_cases.py`) and the cases it writes (`tests/cases/`) |
 | `flow/` | ORFS configurations, Tcl hooks and constraints by level and mode |
-| `scripts/` | own checks (floorplan, mask registers, four-state run) and their bad inputs |
+| `scripts/` | own checks (floorplan, mask registers, SLVT share, four-state run) and their bad inputs |
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and their records |
