@@ -73,7 +73,7 @@ KLayout, and Python 3.11 with pytest, numpy and docutils.
 ## Open items
 
 - Clock trees, routing, GDS, hand-off views and a full `signoff run` at both levels.
-- Flat timing across the hierarchy, SLVT share, IR drop of both levels and clock slew on the routed
+- Flat timing across the hierarchy, IR drop of both levels added per rail and clock slew on the routed
   layout (own scripts still to be written).
 - The top synthesizes to 23,238 cells against the size check's bar of 24,000 (1.5 times the
   specification's 16,000); the collector's input buffers (eight of 8 words) hold most of its flops.
