@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: all check check-flow check-function check-model check-channel-function check-top-function check-fourstate \
 	check-channel check-top channel-masks channel-masks-bad channel-vt channel-vt-bad top-vt \
 	channel-synth channel-floorplan channel-place channel-size channel-check channel-check-bad \
-	channel-timing channel-image channel-early channel-abstract \
+	channel-timing channel-image channel-early channel-abstract channel-route \
 	top-synth top-floorplan top-place top-timing top-image top-check top-early clean
 
 all: channel-place top-place
@@ -124,10 +124,19 @@ channel-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(CHANNEL_PLACED) IMAGE_FILE=$(BUILD)/images/fpt_channel_placed.png \
 	openroad -no_init -no_splash -exit flow/common/layout_image.tcl
 
+# From the clock tree to GDS. The later stages' settings stand in backend.mk, which includes
+# the placement configuration.
+CHANNEL_BACKEND = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fpt_channel/backend.mk \
+	RTL_FILES="$(call design_files,fpt_channel)" FLOW_SDC=$(BUILD)/fpt_channel/flow.sdc
+
+channel-route: $(BUILD)/fpt_channel/flow.sdc
+	$(CHANNEL_BACKEND) $(CHANNEL_RESULTS)/6_final.gds
+
 channel-early:
 	signoff run signoff/fpt_channel.toml --early $(CHANNEL_PLACED)
 
-# Abstract of the placed partition for the top, one session for each corner
+# Abstract of the partition for the top, one session for each corner. CI takes it from the
+# placed partition; CHANNEL_ABSTRACT_STAGE=6_final takes it from the routed one.
 CHANNEL_ABSTRACT_STAGE ?= 3_3_place_gp
 CHANNEL_VIEWS = $(CHANNEL_RESULTS)/fpt_channel.lef \
 	$(foreach corner,WC TC BC,$(CHANNEL_RESULTS)/fpt_channel_$(corner).lib)
@@ -140,7 +149,7 @@ $(CHANNEL_VIEWS) &: $(CHANNEL_RESULTS)/$(CHANNEL_ABSTRACT_STAGE).odb $(CHANNEL_V
 	done
 
 $(CHANNEL_RESULTS)/$(CHANNEL_ABSTRACT_STAGE).odb: $(BUILD)/fpt_channel/flow.sdc
-	$(CHANNEL_FLOW) $@
+	$(if $(filter 3_%,$(CHANNEL_ABSTRACT_STAGE)),$(CHANNEL_FLOW),$(CHANNEL_BACKEND)) $@
 
 channel-abstract: $(CHANNEL_VIEWS)
 

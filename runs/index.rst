@@ -69,3 +69,13 @@ figures only show where hold buffers will go.
      - n/a
      - n/a
      - `Bench, coverage and mutants <bench-mutants-1.rst>`_
+   * - route-1 (run 3)
+     - fpt_channel
+     - GDS, views, sign-off
+     - +77.2 at sign-off
+     - 0
+     - +11.6 at sign-off (FF)
+     - 0 (M3 43%)
+     - 0
+     - 3,718
+     - `Partition clock tree, routing and GDS <route-1.rst>`_

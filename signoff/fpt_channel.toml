@@ -27,6 +27,13 @@ output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
+# The partition has no reset synchronizer to bypass, so nothing in it reads test_mode. The port
+# stays so that every partition input is the same set of test controls as at the top.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no logic in the partition depends on test mode; the port keeps the partition's test interface whole"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -8,28 +8,30 @@ the leading edge to 1/64 bin with an early-late loop. Each channel sends one rep
 OpenROAD-flow-scripts as eight hardened receive-channel partitions (`fpt_channel`, six 128x64 register
 files each) under a top level (`fpt_top`).
 
-![Placed partition](runs/images/fpt_channel_place2.png)
+![Routed partition](runs/images/fpt_channel_route1.png)
 
-The design is **not signed off**. Both levels are placed; clock trees, routing, GDS and the full
-sign-off run are the next work.
+The design is **not signed off**. Both levels are placed. The partition has also been routed to GDS
+once (run `route-1`), where `signoff run` passed every check but `structure` (now answered) and
+`record`. The top's clock tree, routing and sign-off are the next work.
 
 ## Targets and results
 
-Figures from runs `place-2` and `bench-1` in [runs](runs/index.rst), on the commit that added
-them. Slack before the clock tree is with ideal clocks.
+Figures from runs `place-2`, `route-1` and `bench-1` in [runs](runs/index.rst), on the commits that
+added them. Slack before the clock tree is with ideal clocks.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| clk_core | 1.125 GHz (888.8 ps), setup uncertainty 27 ps, hold 8 ps | WNS +118.4 ps (partition), +136.1 ps (top) at SS after global placement | place-2 |
+| clk_core | 1.125 GHz (888.8 ps), setup uncertainty 27 ps, hold 8 ps | partition at sign-off: +77.2 ps setup (SS), +11.6 ps hold (FF); top +136.1 ps at SS after global placement | route-1, place-2 |
 | hclk | 400 MHz, AHB-Lite delays 1.25 ns | met at the top after global placement | place-2 |
-| Hold at FF | no violation | -14.3 ps (partition), -74.4 ps (top) before the clock tree and hold repair | place-2 |
+| Hold at FF | no violation | +11.6 ps (partition, sign-off), -74.4 ps (top) before the clock tree | route-1, place-2 |
+| Clock slew | 60 ps at the clock pins | 36 ps at the register file clock pins; 88 to 97 ps at SS on the twelve register-file clock gates' own clock pins (TT check passes) | route-1 |
 | Throughput | 256 cycles per 512-bin pulse | 256 | bench-1 |
 | Report latency | at most 300 cycles | 186 in the workload run, 187 worst over all runs | bench-1 |
 | Partition outline | rectangle at 52% starting utilization | 81.216 x 120.96 um core, 52.0% | place-2 |
 | Channels between partitions | at most 12 um | 10.152 um | place-2 |
-| Layers | partitions M1-M6, top to M7, M8-M9 power | set in the flow and held by the floorplan check; not yet measured on routed wires | place-2 |
+| Layers | partitions M1-M6, top to M7, M8-M9 power | partition routed within M2 to M6 (sign-off routing check); top not routed | route-1 |
 | SLVT share | at most 28% of cells | 15.1% (partition), 11.5% (top) after placement | place-2 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | not run | |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | 0.32% in the partition; top not run | route-1 |
 | Cells | about 26,000 per partition, 12,000 at the top | 24,643 and 23,523 placed, without taps | place-2 |
 | TRACK_BINS | 12 to 24, nearest the cell estimate | 24 (26,040 cells in synthesis, 23,320 at 16) | place-1, place-2 |
 | Coverage | 90% lines and branches | 99.6% / 99.1% (partition), 99.7% / 99.4% (top) | bench-1 |
@@ -47,7 +49,8 @@ floorplan, mask-register and SLVT-share checks (each also on a damaged copy, whe
 `signoff run --early` at both levels. CI runs it through `.ci/run`, which installs the Python packages
 first.
 
-`make channel-place` and `make top-place` run the flow of each level. Results go to `build/`, which
+`make channel-place` and `make top-place` run the flow of each level through global placement, and
+`make channel-route` takes the partition on to GDS. Results go to `build/`, which
 may be a link to a cache folder.
 
 ## Tools
@@ -72,7 +75,10 @@ KLayout, and Python 3.11 with pytest, numpy and docutils.
 
 ## Open items
 
-- Clock trees, routing, GDS, hand-off views and a full `signoff run` at both levels.
+- The top's clock tree, routing and GDS, the hand-off views in the Makefile, and a full `signoff run`
+  at both levels from one `make signoff`.
+- The clock slew at the register-file clock gates at SS (88 to 97 ps against 60 ps): a second buffer
+  level beside each gate pair is planned. Hold at FF in the partition is only +11.6 ps.
 - Flat timing across the hierarchy, IR drop of both levels added per rail and clock slew on the routed
   layout (own scripts still to be written).
 - The top synthesizes to 23,238 cells against the size check's bar of 24,000 (1.5 times the
