@@ -79,3 +79,13 @@ figures only show where hold buffers will go.
      - 0
      - 3,718
      - `Partition clock tree, routing and GDS <route-1.rst>`_
+   * - route-1 (run 4)
+     - fpt_channel
+     - GDS
+     - +77.8
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - not recorded
+     - `Partition clock tree, routing and GDS <route-1.rst>`_

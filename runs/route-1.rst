@@ -128,16 +128,44 @@ Run 3 was checked with ``signoff run`` on its final database and GDS. Every chec
 The configuration now lists it under ``[[allow]]`` with its reason. ``record`` has no row for the
 partition in ``runs/signoff.csv`` yet.
 
+Register-file gate slew (run 4)
+===============================
+
+One BUFx8 for each column drove six ICGx8DC clock pins (3.5 to 5.7 fF each) and 14 fF of wire.
+Sign-off's clock slew check at TT passed, but at SS the slew at these gate clock pins read 88 to
+97 ps on the extracted parasitics, over the 60 ps that the tree is built for. Run 4 repeats run 3
+from the same placement with a second level: the column buffer now drives one BUFx8 beside each
+macro, and that buffer drives the macro's two gates. It was not taken through ``signoff run``; the
+figures below come from OpenSTA on its final database and parasitics, read the same way as for
+run 3, whose figures this reading reproduced to 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the final database
+     - Run 3
+     - Run 4
+   * - Slew at the twelve gate clock pins, SS / TT / FF (ps)
+     - 97.4 at SS
+     - 26.8 / 19.4 / 16.0
+   * - Slew at the register-file clock pins, SS (ps)
+     - 35.6
+     - 34.5
+   * - Slew at the branch buffers' inputs, SS (ps)
+     - 50.4
+     - 52.3
+   * - Setup WNS at SS (ps)
+     - +77.2
+     - +77.8
+   * - Hold WNS at FF (ps)
+     - +11.6
+     - +9.6
+   * - Detailed-route violations
+     - 0
+     - 0
+
 Left open
 =========
 
-The branch that clocks the register file gates has one BUFx8 for each column, which drives six
-ICGx8DC clock pins (3.5 to 5.7 fF each) and 14 fF of wire. Sign-off's clock slew check at TT passes,
-but at SS the slew at these gate clock pins reads 88 to 97 ps on the flow's extracted parasitics,
-over the 60 ps that the tree is built for. The macro clock pins themselves stay at 36 ps. A second
-level with one BUFx8 beside each gate pair, fed from the column buffer, should bring the gates near
-30 ps at the cost of about 20 ps of the macros' lead, and needs another route.
-
-Run 3 started from the placement of the ``TRACK_BINS`` = 24 netlist that the placement record
-describes. The timing views and LEF were written from its final database, one corner per session,
-from constraints without driving cells.
+Run 4 still needs a whole ``signoff run``. Hold at FF is thin (+9.6 ps), and flat timing at the top is
+expected to lose a few ps against the partition alone, so the hold margin of the repair should rise.

@@ -32,7 +32,9 @@ proc ::sram_clock_detach {} {
 }
 
 # One buffer for each macro column, at the middle of its gates, driven by the root
-# buffer that the tree builder placed on the clock port's net.
+# buffer that the tree builder placed on the clock port's net. A column buffer drives one
+# leaf buffer beside each macro, and each leaf drives the macro's two gates: one buffer for
+# all six gates of a column left 90 ps of slew at their clock pins at SS.
 proc ::sram_clock_attach {clock_port buffer_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -46,41 +48,69 @@ proc ::sram_clock_attach {clock_port buffer_cell} {
   }
   set root_net [[[[lindex $roots 0] getInst] findITerm Y] getNet]
 
-  set columns [dict create west {} east {}]
+  # Gates by macro, macros by column
+  set macros [dict create]
   foreach gate [::sram_clock_gates] {
-    set box [$gate getBBox]
+    set macro [file dirname [file dirname [$gate getName]]]
+    dict lappend macros $macro $gate
+  }
+  set columns [dict create west {} east {}]
+  dict for {macro gates} $macros {
+    set box [[lindex $gates 0] getBBox]
     set side [expr {([$box xMin] + [$box xMax]) / 2 < $middle ? "west" : "east"}]
-    dict lappend columns $side $gate
+    dict lappend columns $side $macro
   }
 
   set master [[ord::get_db] findMaster $buffer_cell]
   foreach side {west east} {
-    set gates [dict get $columns $side]
-    if {![llength $gates]} {
+    set column_macros [dict get $columns $side]
+    if {![llength $column_macros]} {
       continue
     }
-    set buffer [odb::dbInst_create $block $master sram_clock_buffer_$side]
-    set net [odb::dbNet_create $block sram_clock_$side]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $root_net
-    [$buffer findITerm Y] connect $net
+    set column_net [odb::dbNet_create $block sram_clock_$side]
+    $column_net setSigType CLOCK
+    set column_buffer [::sram_clock_buffer $block $master sram_clock_buffer_$side $root_net $column_net]
 
-    set x 0
-    set y 0
-    foreach gate $gates {
-      [$gate findITerm CLK] connect $net
-      set box [$gate getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set leaves {}
+    foreach macro $column_macros {
+      set leaf_name [string map {/ _} $macro]
+      set leaf_net [odb::dbNet_create $block sram_clock_$leaf_name]
+      $leaf_net setSigType CLOCK
+      set leaf [::sram_clock_buffer $block $master sram_clock_buffer_$leaf_name $column_net $leaf_net]
+      set gates [dict get $macros $macro]
+      foreach gate $gates {
+        [$gate findITerm CLK] connect $leaf_net
+      }
+      ::sram_clock_place $leaf $gates $dbu
+      lappend leaves $leaf
     }
-    set x [expr {$x / [llength $gates]}]
-    set y [expr {$y / [llength $gates]}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "Register file clocks: %d gates on sram_clock_%s at %.1f %.1f um" \
-      [llength $gates] $side [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    ::sram_clock_place $column_buffer $leaves $dbu
   }
 
   global_connect
   detailed_placement
+}
+
+proc ::sram_clock_buffer {block master name input_net output_net} {
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  return $buffer
+}
+
+# At the middle of the cells that the buffer drives
+proc ::sram_clock_place {buffer loads dbu} {
+  set x 0
+  set y 0
+  foreach load $loads {
+    set box [$load getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "Register file clocks: [$buffer getName] drives %d cells at %.1f %.1f um" \
+    [llength $loads] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }

@@ -24,7 +24,7 @@ added them. Slack before the clock tree is with ideal clocks.
 | clk_core | 1.125 GHz (888.8 ps), setup uncertainty 27 ps, hold 8 ps | partition at sign-off: +77.2 ps setup (SS), +11.6 ps hold (FF); top +136.1 ps at SS after global placement | route-1, place-2 |
 | hclk | 400 MHz, AHB-Lite delays 1.25 ns | met at the top after global placement | place-2 |
 | Hold at FF | no violation | +11.6 ps (partition, sign-off), -74.4 ps (top) before the clock tree | route-1, place-2 |
-| Clock slew | 60 ps at the clock pins | 36 ps at the register file clock pins; 88 to 97 ps at SS on the twelve register-file clock gates' own clock pins (TT check passes) | route-1 |
+| Clock slew | 60 ps at the clock pins | at SS 34.5 ps at the register-file clock pins and 26.8 ps at their gates (run 4 of route-1, measured in OpenSTA, not yet through signoff) | route-1 |
 | Throughput | 256 cycles per 512-bin pulse | 256 | bench-1 |
 | Report latency | at most 300 cycles | 186 in the workload run, 187 worst over all runs | bench-1 |
 | Partition outline | rectangle at 52% starting utilization | 81.216 x 120.96 um core, 52.0% | place-2 |
@@ -77,8 +77,8 @@ KLayout, and Python 3.11 with pytest, numpy and docutils.
 
 - The top's clock tree, routing and GDS, the hand-off views in the Makefile, and a full `signoff run`
   at both levels from one `make signoff`.
-- The clock slew at the register-file clock gates at SS (88 to 97 ps against 60 ps): a second buffer
-  level beside each gate pair is planned. Hold at FF in the partition is only +11.6 ps.
+- A whole `signoff run` of the partition with the two-level register-file clock branch (run 4 of
+  route-1). Hold at FF in the partition is only +9.6 to +11.6 ps.
 - Flat timing across the hierarchy, IR drop of both levels added per rail and clock slew on the routed
   layout (own scripts still to be written).
 - The top synthesizes to 23,238 cells against the size check's bar of 24,000 (1.5 times the
