@@ -19,7 +19,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	check-channel check-top channel-masks channel-masks-bad channel-vt channel-vt-bad top-vt \
 	channel-synth channel-floorplan channel-place channel-size channel-check channel-check-bad \
 	channel-timing channel-image channel-early channel-abstract channel-route \
-	top-synth top-floorplan top-place top-timing top-image top-check top-early clean
+	top-synth top-floorplan top-place top-timing top-image top-check top-early \
+	top-route top-abstract handoff signoff signoff-checks signoff-channel signoff-top \
+	channel-scan-flush channel-scan-flush-bad top-scan-flush top-check-bad clean
 
 all: channel-place top-place
 
@@ -88,12 +90,14 @@ channel-check-bad:
 	mkdir -p $(BUILD)/damaged
 	DAMAGE_IN=$(CHANNEL_PLACED) DAMAGE_OUT=$(BUILD)/damaged/3_3_place_gp.odb \
 	openroad -no_init -no_splash -exit scripts/damage_floorplan.tcl
+	DAMAGE_IN=$(CHANNEL_RESULTS)/2_floorplan.odb DAMAGE_OUT=$(BUILD)/damaged/2_floorplan.odb \
+	openroad -no_init -no_splash -exit scripts/damage_utilisation.tcl
 	CHECK_LEVEL=fpt_channel CHECK_CONFIG=flow/fpt_channel/config.mk \
-	CHECK_FLOORPLAN=$(CHANNEL_RESULTS)/2_floorplan.odb CHECK_PLACED=$(BUILD)/damaged/3_3_place_gp.odb \
+	CHECK_FLOORPLAN=$(BUILD)/damaged/2_floorplan.odb CHECK_PLACED=$(BUILD)/damaged/3_3_place_gp.odb \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/damaged/check.log || true
 	cat $(BUILD)/damaged/check.log
 	test "$$(grep '^FAIL' $(BUILD)/damaged/check.log | cut -d: -f1 | tr '\n' ' ')" = \
-	  "FAIL pin_side FAIL macro_orientation FAIL scan_chains "
+	  "FAIL utilisation FAIL pin_side FAIL macro_orientation FAIL scan_chains "
 
 # The background write-mask registers that the revised design needs must survive synthesis.
 channel-masks:
@@ -189,11 +193,86 @@ top-check:
 	CHECK_FLOORPLAN=$(TOP_RESULTS)/2_floorplan.odb CHECK_PLACED=$(TOP_PLACED) \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+top-check-bad:
+	mkdir -p $(BUILD)/damaged
+	DAMAGE_IN=$(TOP_PLACED) DAMAGE_OUT=$(BUILD)/damaged/top_placed.odb \
+	openroad -no_init -no_splash -exit scripts/damage_partition_row.tcl
+	CHECK_LEVEL=fpt_top CHECK_CONFIG=flow/fpt_top/config.mk \
+	CHECK_FLOORPLAN=$(TOP_RESULTS)/2_floorplan.odb CHECK_PLACED=$(BUILD)/damaged/top_placed.odb \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/damaged/top_check.log || true
+	cat $(BUILD)/damaged/top_check.log
+	test "$$(grep '^FAIL' $(BUILD)/damaged/top_check.log | cut -d: -f1 | tr '\n' ' ')" = "FAIL partition_row FAIL keepout "
+
 top-vt:
 	VT_DB=$(TOP_PLACED) openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
 
 top-early: top-synth
 	signoff run signoff/fpt_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# From the clock tree to GDS, on the routed partition's views and GDS
+TOP_BACKEND = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fpt_top/backend.mk \
+	RTL_FILES="$(filter-out $(filter-out %/clock_gate.sv,$(call design_files,fpt_channel)),$(call design_files,fpt_top))" \
+	FLOW_SDC=$(BUILD)/fpt_top/flow.sdc
+
+top-route: $(BUILD)/fpt_top/flow.sdc $(CHANNEL_VIEWS)
+	$(TOP_BACKEND) $(TOP_RESULTS)/6_final.gds
+
+# Timing views of the top for integration, one session for each corner
+TOP_VIEW_SDC = $(CURDIR)/flow/fpt_top/clock_func.sdc $(CURDIR)/flow/fpt_top/ports.sdc
+
+top-abstract:
+	for corner in WC TC BC; do \
+	  $(TOP_BACKEND) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNERS=$$corner ABSTRACT_STAGE=6_final VIEW_SDC="$(TOP_VIEW_SDC)" || exit 1; \
+	done
+
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of
+# each mode
+HANDOFF = $(CURDIR)/build/handoff
+
+handoff:
+	for level in fpt_channel fpt_top; do \
+	  results=$(BUILD)/results/asap7/$$level/base; \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
+	  cp $$results/$$level.lef $(HANDOFF)/$$level/$$level.lef || exit 1; \
+	  for corner in WC TC BC; do cp $$results/$${level}_$$corner.lib $(HANDOFF)/$$level/ || exit 1; done; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef || exit 1; \
+	  for mode in func shift; do \
+	    cat flow/$$level/clock_$$mode.sdc flow/$$level/mode_$$mode.sdc flow/$$level/drivers.sdc \
+	      flow/$$level/ports.sdc > $(HANDOFF)/$$level/$${level}_$$mode.sdc || exit 1; \
+	  done; \
+	done
+	ls -l $(HANDOFF)/*
+
+# Full rebuild to GDS at both levels, the sign-off command on each and our own checks. Every
+# step runs even when an earlier check fails, and the target fails at the end.
+signoff:
+	$(MAKE) channel-route
+	$(MAKE) channel-abstract CHANNEL_ABSTRACT_STAGE=6_final
+	$(MAKE) top-route CHANNEL_ABSTRACT_STAGE=6_final
+	$(MAKE) top-abstract CHANNEL_ABSTRACT_STAGE=6_final
+	$(MAKE) handoff
+	$(MAKE) -k signoff-checks
+
+signoff-checks: signoff-channel signoff-top
+
+# Scan shift through every chain of the final netlists
+channel-scan-flush:
+	scripts/scan_flush/run.sh fpt_channel $(CHANNEL_RESULTS)/6_final.v
+
+channel-scan-flush-bad:
+	scripts/scan_flush/selftest.sh fpt_channel $(CHANNEL_RESULTS)/6_final.v
+
+top-scan-flush:
+	scripts/scan_flush/run.sh fpt_top $(TOP_RESULTS)/6_final.v $(CHANNEL_RESULTS)/6_final.v
+
+signoff-channel:
+	signoff run signoff/fpt_channel.toml
+
+signoff-top:
+	signoff run signoff/fpt_top.toml
 
 clean:
 	rm -rf $(BUILD)

@@ -14,6 +14,16 @@ export CHANNEL_SDC = $(FLOW_SDC)
 
 # Timing repair
 # The flow reads one extracted corner at the end, sign-off each corner on its own, so
-# hold is repaired with some margin.
+# hold is repaired with some margin. A margin of 25 ps took 5,295 hold buffers against
+# about 1,500 at 15 ps and left the worst hold at sign-off where it was (+10.5 ps at FF,
+# a register file's write enable), so we keep 15 ps.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+
+# Electrical repair
+# Long M2 and M3 wires to a wide fanout are more resistive once routed than global routing
+# shows: a BUFx10 net with 81 loads in the threshold unit reached 311 ps of slew at SS and
+# 330 ps at FF against the 320 ps limit. The repair after global routing therefore aims
+# 20% under the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
