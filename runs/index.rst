@@ -89,3 +89,23 @@ figures only show where hold buffers will go.
      - 0
      - not recorded
      - `Partition clock tree, routing and GDS <route-1.rst>`_
+   * - route-2 (run A)
+     - fpt_channel
+     - GDS, sign-off
+     - +76.2 at sign-off
+     - 0
+     - +10.5 at sign-off (FF)
+     - 0
+     - 0
+     - 3,992
+     - `Partition sign-off from make <route-2.rst>`_
+   * - route-2 (run B)
+     - fpt_channel
+     - GDS, SIGNOFF PASS
+     - +79.9 at sign-off
+     - 0
+     - +9.5 at sign-off (FF)
+     - 0 (M3 43%)
+     - 0
+     - 3,734
+     - `Partition sign-off from make <route-2.rst>`_
