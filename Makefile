@@ -21,7 +21,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	channel-timing channel-image channel-early channel-abstract channel-route \
 	top-synth top-floorplan top-place top-timing top-image top-check top-early \
 	top-route top-abstract handoff signoff signoff-checks signoff-channel signoff-top \
-	channel-scan-flush channel-scan-flush-bad top-scan-flush top-check-bad clean
+	channel-scan-flush channel-scan-flush-bad top-scan-flush top-check-bad own-checks flat-timing \
+	flat-timing-bad ir-sum ir-sum-bad channel-vt-final top-vt-final clean
 
 all: channel-place top-place
 
@@ -256,7 +257,12 @@ signoff:
 	$(MAKE) handoff
 	$(MAKE) -k signoff-checks
 
-signoff-checks: signoff-channel signoff-top
+signoff-checks: signoff-channel signoff-top own-checks
+
+# Our own checks on the routed levels, each with its bad input
+own-checks: channel-check channel-check-bad top-check top-check-bad channel-vt-final top-vt-final \
+	channel-vt-bad channel-masks channel-masks-bad channel-scan-flush channel-scan-flush-bad top-scan-flush \
+	flat-timing flat-timing-bad ir-sum ir-sum-bad check-fourstate
 
 # Scan shift through every chain of the final netlists
 channel-scan-flush:
@@ -267,6 +273,27 @@ channel-scan-flush-bad:
 
 top-scan-flush:
 	scripts/scan_flush/run.sh fpt_top $(TOP_RESULTS)/6_final.v $(CHANNEL_RESULTS)/6_final.v
+
+# Flat timing of both levels' final netlists and parasitics, four sessions side by side
+flat-timing:
+	scripts/flat_timing/run.sh
+
+flat-timing-bad:
+	scripts/flat_timing/selftest.sh
+
+# Static drop of both levels added for each rail, from the sign-off reports
+ir-sum:
+	tclsh scripts/ir_sum/ir_sum.tcl build/signoff/fpt_channel/report.json build/signoff/fpt_top/report.json
+
+ir-sum-bad:
+	tclsh scripts/ir_sum/selftest.tcl build/signoff/fpt_channel/report.json build/signoff/fpt_top/report.json build/ir_sum
+
+# SLVT share of the routed levels
+channel-vt-final:
+	VT_DB=$(CHANNEL_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
+
+top-vt-final:
+	VT_DB=$(TOP_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
 
 signoff-channel:
 	signoff run signoff/fpt_channel.toml

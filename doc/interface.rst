@@ -147,7 +147,9 @@ gives the clock that a port is timed against.
      - shift
      - chain outputs, tied low in the RTL and driven by the chains after scan insertion
 
-In functional mode ``scan_en`` and ``test_mode`` must be low.
+In functional mode ``scan_en`` and ``test_mode`` must be low. ``scan_out`` carries data only
+while the chains shift, so the tester samples it at the shift rate, and in functional mode it shows
+the state of the last flop of each chain, which no receiver reads.
 
 Sample bus
 ----------
