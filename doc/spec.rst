@@ -15,6 +15,10 @@ The design is built in ASAP7 with OpenROAD-flow-scripts. Each channel is one
 hardened partition, ``fpt_channel``, placed eight times in the top level
 ``fpt_top``. The whole design has about 220,000 placed cells and 48 SRAM macros.
 
+The RTL of the base revision is frozen at commit ``fa7e99a`` (``TRACK_BINS`` = 24).
+A later change to it needs a reason from a report, a review finding or a failing
+test. The revised design is described in section `ECO revision`_.
+
 Terms
 =====
 
@@ -773,9 +777,20 @@ strap widths and pitches above still have to be confirmed by that run.
 Clock tree
 ----------
 
-In the top, a trunk runs along the spine from the central ``clk_core`` pin to
-the eight partition clock ports and the spine's own leaves, balanced against each
-partition's insertion delay from its timing view. hclk serves only the east end.
+In the partition, the tree builder clocks the registers from the ``clk_core``
+pin, and the twelve register-file clock gates hang on a branch of their own that
+leaves the root ahead of the register tree, one buffer for each macro column and one
+beside each macro, so the macros are clocked before the flops.
+
+In the top, the tree builder clocks the spine's registers, the 110 clock gates and
+the eight partition clock pins from the ``clk_core`` pin, reading each partition's
+insertion delay from the clock tree path arcs of its timing view. It takes a clock
+gate's clock pin as a sink and does not count the branch behind it, so the registers
+behind the gates spread over about 120 ps. After the tree is built, our own step
+(``flow/fpt_top/clock_balance.tcl``) delays every gate, every partition pin and the
+root of the ungated registers by a chain of BUFx2 until each group's mean arrival at
+SS (for a partition, its pin plus the midpoint of its min and max clock tree path)
+meets the latest group. hclk serves only the east end and is balanced the same way.
 
 Budgets
 -------

@@ -1,5 +1,6 @@
 include = "signoff/fpt_top.limits.toml"
 design = "designs/fpt_top.json"
+patience = 4
 
 [files]
 synth = "build/flow/results/asap7/fpt_top/base/1_2_yosys.v"

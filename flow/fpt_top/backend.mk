@@ -1,0 +1,36 @@
+# Top level from clock tree to GDS
+include $(FLOW_DIR)/fpt_top/config.mk
+
+# The partitions' layout comes from their own GDS.
+export ADDITIONAL_GDS = $(CHANNEL_VIEWS)/6_final.gds
+
+# Clock tree
+# The platform estimates clock wires at 51 ohm/um, and M5 has 19, so the tree is built
+# with M5's values. Our own hook then delays the clock gates and partitions that arrive
+# early (clock_balance.tcl) and repairs timing with the constraints read again on the
+# built tree, so that the port budgets count from the registers' mean clock arrival.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/fpt_top/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/fpt_top/cts.tcl
+export TOP_SDC = $(FLOW_SDC)
+
+# Timing repair
+# The flow reads one extracted corner at the end and sign-off each corner on its own, so
+# hold is repaired with some margin.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fpt_top/grt_pre.tcl
+
+# Electrical repair
+# As in the partition, the repair after global routing aims 20% under the slew and
+# capacitance limits, since routed M2 and M3 wires are more resistive than it sees.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# Final report
+# The stock resistance table stops at M7, and the drop analysis stops on the M8 and M9 mesh
+# without one.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/fpt_top/final_pre.tcl

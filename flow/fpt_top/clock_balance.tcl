@@ -1,0 +1,180 @@
+# Clock gate and partition balance
+
+# The tree builder takes a clock gate's clock pin as a sink and does not count the branch
+# behind it, so the registers behind the top's 110 gates arrived anywhere from 526 to
+# 646 ps at SS, and the partitions' flops (clock pin plus their own insertion delay)
+# about 60 ps ahead of the top's ungated registers. We delay every group that arrives
+# early by a chain of buffers ahead of its clock pin, so that each group meets the
+# latest one. The ungated registers are delayed as one group, at the root of their tree.
+# A partition's own insertion delay is read from its timing view, midway between its min
+# and max clock tree path.
+
+# Clock gate or partition behind a register clock pin, or the clock port
+proc ::balance_group {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set ::balance_pins([$inst getName]) [[$iterm getMTerm] getName]
+    return [$inst getName]
+  }
+  set net [$iterm getNet]
+  set path {}
+  while {1} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {[llength [$net getBTerms]] || $driver eq ""} {
+      lappend ::balance_paths $path
+      return ungated
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set path [linsert $path 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Last buffer that every ungated register of a clock lies behind
+proc ::balance_root {paths} {
+  set root ""
+  set first [lindex $paths 0]
+  for {set level 0} {$level < [llength $first]} {incr level} {
+    set buffer [lindex $first $level]
+    foreach path $paths {
+      if {[lindex $path $level] ne $buffer} {
+        return $root
+      }
+    }
+    set root $buffer
+  }
+  return $root
+}
+
+# {clock {group {latency pins}}} at the slow corner, in ps
+proc ::balance_latencies {corner} {
+  set groups [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set ::balance_paths {}
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set group [::balance_group $iterm]
+      dict lappend groups $clock $group [expr {[dict get $corners $corner] * 1e12}]
+    }
+    set ::balance_roots($clock) [::balance_root $::balance_paths]
+  }
+  set result [dict create]
+  dict for {clock entries} $groups {
+    set sums [dict create]
+    foreach {group latency} $entries {
+      dict lappend sums $group $latency
+    }
+    dict for {group values} $sums {
+      set total 0.0
+      foreach value $values {
+        set total [expr {$total + $value}]
+      }
+      dict set result $clock $group [expr {$total / [llength $values]}]
+    }
+  }
+  return $result
+}
+
+# Midway between the min and max clock tree path of a hardened block's clock pin, in ps
+proc ::balance_insertion {liberty} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $kind]
+    if {![regexp $pattern $text -> value]} {
+      error "$liberty has no $kind"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Chain of buffers ahead of the clock pin of a gate or partition
+proc ::balance_chain {inst pin_name count buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set iterm [$inst findITerm $pin_name]
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  $iterm disconnect
+  set name [regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]
+  for {set i 0} {$i < $count} {incr i} {
+    set index 0
+    while {[$block findInst clock_balance_${name}_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master clock_balance_${name}_$index]
+    set output [odb::dbNet_create $block clock_balance_${name}_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  $iterm connect $net
+}
+
+proc ::clock_balance {buffer_cell stage_ps liberty} {
+  set block [ord::get_db_block]
+  set insertion [::balance_insertion $liberty]
+  puts [format "Clock balance: partition insertion %.1f ps" $insertion]
+
+  # Two passes to the same targets, the second on the latencies that the first gives
+  set targets [dict create]
+  foreach pass {1 2} {
+    set latencies [::balance_latencies WC]
+    set added 0
+    dict for {clock groups} $latencies {
+      set arrivals [dict create]
+      dict for {group latency} $groups {
+        set inst [$block findInst $group]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+          set latency [expr {$latency + $insertion}]
+        }
+        dict set arrivals $group $latency
+      }
+      if {![dict exists $targets $clock]} {
+        dict set targets $clock [tcl::mathfunc::max {*}[dict values $arrivals]]
+      }
+      set target [dict get $targets $clock]
+      puts [format "Clock balance: pass %d, %s registers to %.1f ps" $pass $clock $target]
+
+      dict for {group arrival} $arrivals {
+        set count [expr {int(($target - $arrival) / $stage_ps + 0.5)}]
+        puts [format "Clock balance: pass %d, %s at %.1f ps, %d buffers" $pass $group $arrival $count]
+        if {$count <= 0} {
+          continue
+        }
+        if {$group eq "ungated"} {
+          set root $::balance_roots($clock)
+          if {$root eq ""} {
+            error "no common root buffer for the ungated registers of $clock"
+          }
+          puts "Clock balance: ungated $clock registers behind [$root getName]"
+          ::balance_chain $root A $count $buffer_cell
+        } else {
+          set inst [$block findInst $group]
+          if {[[$inst getMaster] isBlock]} {
+            ::balance_chain $inst $::balance_pins($group) $count $buffer_cell
+          } else {
+            ::balance_chain $inst CLK $count $buffer_cell
+          }
+        }
+        incr added $count
+      }
+    }
+    puts "Clock balance: pass $pass added $added buffers"
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}

@@ -1,0 +1,33 @@
+# Timing repair after the clock tree
+
+# Constraints on the built tree
+# The flow drops its own SDC path after floorplan, so ours comes as TOP_SDC.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Clock gates and partitions
+source [file join [file dirname [info script]] clock_balance.tcl]
+::clock_balance BUFx2_ASAP7_75t_L 20 $::env(CHANNEL_VIEWS)/fpt_channel_WC.lib
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Setup and hold at both corners
+# The stock cap of 20% of the instances in new buffers stopped hold repair at 5,613
+# buffers with 12,707 endpoints under the margin, most of them scan shift paths between
+# branches of the 700 ps tree, where the 5% derate on the clock leaves a few ps.
+repair_timing_helper -max_buffer_percent 80
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
