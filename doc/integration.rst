@@ -12,8 +12,11 @@ south edge.
 Views
 =====
 
-Each level is delivered with GDS, LEF, Liberty timing views at the slow and fast
-corners, the netlist, SPEF and the SDC of each mode. ``fpt_channel`` appears
+Each level is delivered with GDS, LEF, Liberty timing views at the slow, typical
+and fast corners, the netlist, SPEF and the SDC of each mode. ``make handoff``
+collects them in ``build/handoff/`` once both levels are routed. Each Liberty view
+is written in a session with that corner alone, from the clock and port
+constraints without driving cells. ``fpt_channel`` appears
 inside ``fpt_top`` only, so the chip sees one block. The SRAM macro
 (``fakeregfile_128x64``) has a typical-only timing view, so every timing figure
 that involves it is an estimate, and its views are taken with a 10% derate.
