@@ -109,3 +109,13 @@ figures only show where hold buffers will go.
      - 0
      - 3,734
      - `Partition sign-off from make <route-2.rst>`_
+   * - top-1 (attempt 3)
+     - fpt_top
+     - global routing, detailed routing started
+     - +22.5 at global route
+     - 0
+     - -118.5 after the tree
+     - 0 (M4 17%)
+     - not finished
+     - not recorded
+     - `Top clock tree and global routing, first <top-1.rst>`_

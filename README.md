@@ -8,34 +8,35 @@ the leading edge to 1/64 bin with an early-late loop. Each channel sends one rep
 OpenROAD-flow-scripts as eight hardened receive-channel partitions (`fpt_channel`, six 128x64 register
 files each) under a top level (`fpt_top`).
 
-![Routed partition](runs/images/fpt_channel_route1.png)
+![Routed partition](runs/images/fpt_channel_route2.png)
 
-The design is **not signed off**. Both levels are placed. The partition has also been routed to GDS
-once (run `route-1`), where `signoff run` passed every check but `structure` (now answered) and
-`record`. The top's clock tree, routing and sign-off are the next work.
+The design is **not signed off**. The partition passes `signoff run` (SIGNOFF PASS, run `route-2`).
+The top has been taken through its clock tree and global routing (run `top-1`); its detailed routing,
+GDS and sign-off run are not finished, and its known misses stand in `signoff/pending`. The RTL is frozen at commit `fa7e99a`.
 
 ## Targets and results
 
-Figures from runs `place-2`, `route-1` and `bench-1` in [runs](runs/index.rst), on the commits that
-added them. Slack before the clock tree is with ideal clocks.
+Figures from runs `route-2`, `top-1`, `place-2` and `bench-1` in [runs](runs/index.rst), on the commits that
+added them. Figures through a register file rest on its typical-only view and are estimates.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| clk_core | 1.125 GHz (888.8 ps), setup uncertainty 27 ps, hold 8 ps | partition at sign-off: +77.2 ps setup (SS), +11.6 ps hold (FF); top +136.1 ps at SS after global placement | route-1, place-2 |
-| hclk | 400 MHz, AHB-Lite delays 1.25 ns | met at the top after global placement | place-2 |
-| Hold at FF | no violation | +11.6 ps (partition, sign-off), -74.4 ps (top) before the clock tree | route-1, place-2 |
-| Clock slew | 60 ps at the clock pins | at SS 34.5 ps at the register-file clock pins and 26.8 ps at their gates (run 4 of route-1, measured in OpenSTA, not yet through signoff) | route-1 |
+| clk_core | 1.125 GHz (888.8 ps), setup uncertainty 27 ps, hold 8 ps | partition at sign-off: +79.9 ps setup (SS), +9.5 ps hold (FF); top: top +22.5 ps at SS at global route (flow's estimate), routed top not yet timed | route-2, top-1 |
+| hclk | 400 MHz, AHB-Lite delays 1.25 ns | met at global route (flow's estimate) | top-1 |
+| Hold | no violation at any corner | partition +9.5 ps (FF); top -118.5 ps after the tree with 24.4 ns of TNS left after 11,392 hold buffers (flow's estimate, miss) | route-2, top-1 |
+| Flat timing | no violation across the hierarchy | not yet run on routed netlists (script and self-test in place) | top-1 |
+| Clock slew | 60 ps at the clock pins (sign-off, TT) | partition 16.8 ps; top not yet measured | route-2, top-1 |
 | Throughput | 256 cycles per 512-bin pulse | 256 | bench-1 |
 | Report latency | at most 300 cycles | 186 in the workload run, 187 worst over all runs | bench-1 |
 | Partition outline | rectangle at 52% starting utilization | 81.216 x 120.96 um core, 52.0% | place-2 |
 | Channels between partitions | at most 12 um | 10.152 um | place-2 |
-| Layers | partitions M1-M6, top to M7, M8-M9 power | partition routed within M2 to M6 (sign-off routing check); top not routed | route-1 |
-| SLVT share | at most 28% of cells | 15.1% (partition), 11.5% (top) after placement | place-2 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | 0.32% in the partition; top not run | route-1 |
-| Cells | about 26,000 per partition, 12,000 at the top | 24,643 and 23,523 placed, without taps | place-2 |
-| TRACK_BINS | 12 to 24, nearest the cell estimate | 24 (26,040 cells in synthesis, 23,320 at 16) | place-1, place-2 |
+| Layers | partitions M1-M6, top to M7, M8-M9 power | partition within M2 to M6 (sign-off routing check); top global route within M2 to M7 with no overflow (M4 17.5%) | route-2, top-1 |
+| SLVT share | at most 28% of cells | 13.8% (partition, routed); top 7.7% at global route | route-2, top-1 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.31% (VSS), 0.28% (VDD); top not yet run; sum not yet run | route-2, top-1 |
+| Cells | about 26,000 per partition, 12,000 at the top | 27,282 placed in the partition (with buffers); top 38,030 at global route, of which 11,392 hold buffers | route-2, top-1 |
 | Coverage | 90% lines and branches | 99.6% / 99.1% (partition), 99.7% / 99.4% (top) | bench-1 |
 | Mutants | 85% of all, 70% in control | 29/30 and 18/20 (partition), 28/30 and 18/20 (top) | bench-1 |
+| Scan | every chain shifts on the final netlists | partition: four chains of 1,010 and 1,011 flops pass on the routed netlist; top: ten chains (688 to 5,229 flops with the partitions) pass on the placed netlist, not yet on the routed one | top-1 |
 
 ## Test
 
@@ -49,15 +50,38 @@ floorplan, mask-register and SLVT-share checks (each also on a damaged copy, whe
 `signoff run --early` at both levels. CI runs it through `.ci/run`, which installs the Python packages
 first.
 
-`make channel-place` and `make top-place` run the flow of each level through global placement, and
-`make channel-route` takes the partition on to GDS. Results go to `build/`, which
-may be a link to a cache folder.
+```
+make signoff
+```
+
+This rebuilds both levels from a clean checkout to GDS (partition, its timing views one corner per
+session, then the top), writes the hand-off views to `build/handoff/` (GDS, LEF, Liberty at WC, TC
+and BC, netlist, SPEF and the SDC of each mode), runs `signoff run` on both levels and then our own
+checks: floorplan and partition row, SLVT share on the routed levels, mask registers, the scan flush
+through every chain, flat timing, the summed static drop, and the four-state run, each also on its bad
+input. It takes about three hours on 8 threads. Results go to `build/`, which may be a link to a cache
+folder.
+
+## Own checks
+
+| Check | Script | Bad input |
+|---|---|---|
+| Floorplan, pins, macros, chains, starting utilization, partition row and channel width | `scripts/check_floorplan.tcl` | `damage_floorplan.tcl`, `damage_utilisation.tcl`, `damage_partition_row.tcl` |
+| Background mask registers kept for the ECO | `scripts/check_mask_registers.tcl` | `damage_mask_registers.tcl` |
+| SLVT share | `scripts/check_vt_share.tcl` | `damage_vt_share.tcl` |
+| Scan flush on the final netlists (Verilator) | `scripts/scan_flush/run.sh` | `scripts/scan_flush/selftest.sh` (two chains cut) |
+| Flat timing of both levels in sta, SS and FF, func and shift | `scripts/flat_timing/run.sh` | `scripts/flat_timing/selftest.sh` (period cut, a net dropped from the SPEF) |
+| Static drop of both levels added per rail | `scripts/ir_sum/ir_sum.tcl` | `scripts/ir_sum/selftest.tcl` |
+| No unknown control output after reset (Icarus) | `scripts/fourstate/run.sh` | `scripts/fourstate/selftest.sh` |
+
+The SDC sets no `set_max_transition -clock_path`, so no own clock-slew script is needed; sign-off's
+`clocks` check holds every clock pin to 60 ps at TT.
 
 ## Tools
 
 The project needs the installed `signoff` command (sign-off checks; only SIGNOFF PASS is signed
-off), OpenROAD-flow-scripts with OpenROAD and Yosys, the ASAP7 PDK, Verilator 5, Icarus Verilog,
-KLayout, and Python 3.11 with pytest, numpy and docutils.
+off), OpenROAD-flow-scripts with OpenROAD, OpenSTA and Yosys, the ASAP7 PDK, Verilator 5, Icarus
+Verilog, KLayout, and Python 3.11 with pytest, numpy and docutils.
 
 ## Layout
 
@@ -68,22 +92,31 @@ KLayout, and Python 3.11 with pytest, numpy and docutils.
 | `model/` | bit-exact reference model and its tests |
 | `tests/` | case generator (`gen_cases.py`) and the cases it writes (`tests/cases/`) |
 | `flow/` | ORFS configurations, Tcl hooks and constraints by level and mode |
-| `scripts/` | own checks (floorplan, mask registers, SLVT share, four-state run) and their bad inputs |
-| `signoff/` | sign-off configurations and the locked limits |
+| `scripts/` | own checks and their bad inputs |
+| `signoff/` | sign-off configurations, the locked limits and the list of open items |
 | `doc/` | specification, interface, integration notes and design review |
-| `runs/` | table of runs and their records |
+| `runs/` | table of runs, their records and `signoff.csv` |
+
+## RTL freeze
+
+The RTL (`rtl/`) is frozen at commit `fa7e99a` (`TRACK_BINS` = 24). Later RTL changes need a reason
+from a report, a review finding or a failing test, and the revised design (ECO) comes as a patch in
+`eco/` that make applies to a copy.
 
 ## Open items
 
-- The top's clock tree, routing and GDS, the hand-off views in the Makefile, and a full `signoff run`
-  at both levels from one `make signoff`.
-- A whole `signoff run` of the partition with the two-level register-file clock branch (run 4 of
-  route-1). Hold at FF in the partition is only +9.6 to +11.6 ps.
-- Flat timing across the hierarchy, IR drop of both levels added per rail and clock slew on the routed
-  layout (own scripts still to be written).
+- Top: detailed routing, GDS, hand-off views and a whole `signoff run`. Run `top-1` reached global
+  routing with no overflow and setup met, but hold is missed by up to 118.5 ps after 11,392 hold
+  buffers. The top's clock tree is about 700 ps deep at SS and the groups behind the clock gates,
+  the partitions and the ungated registers diverge near its root, so the 5% derate on the clock
+  alone costs about 65 ps of hold between groups; most of the remaining misses are on input ports
+  and scan shift paths between groups. The next tree must diverge later or be shallower.
+- Flat timing, the top's scan flush, the summed static drop and the top's SLVT share on the routed
+  top, which `make signoff` runs once the top is routed.
 - The top synthesizes to 23,238 cells against the size check's bar of 24,000 (1.5 times the
   specification's 16,000); the collector's input buffers (eight of 8 words) hold most of its flops.
-- Top timing rests on partition views from the placed partition with ideal clocks, so it is an estimate.
+- The partition's hold at FF is +9.5 ps (a register file's write enable); flat timing may read it a
+  few ps worse.
 - The revised (ECO) design and its sign-off.
 - Seven mutants survive at the two levels; `runs/bench-mutants-1.rst` gives the reasoning why none can
   change an output.
