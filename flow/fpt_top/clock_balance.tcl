@@ -99,6 +99,8 @@ proc ::balance_insertion {liberty} {
 }
 
 # Chain of buffers ahead of the clock pin of a gate or partition
+# Nets and buffers need names of their own, since a Verilog module holds both in one
+# namespace.
 proc ::balance_chain {inst pin_name count buffer_cell} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
@@ -113,7 +115,7 @@ proc ::balance_chain {inst pin_name count buffer_cell} {
       incr index
     }
     set buffer [odb::dbInst_create $block $master clock_balance_${name}_$index]
-    set output [odb::dbNet_create $block clock_balance_${name}_$index]
+    set output [odb::dbNet_create $block clock_balance_net_${name}_$index]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
