@@ -111,11 +111,11 @@ figures only show where hold buffers will go.
      - `Partition sign-off from make <route-2.rst>`_
    * - top-1 (attempt 3)
      - fpt_top
-     - global routing, detailed routing started
-     - +22.5 at global route
-     - 0
-     - -118.5 after the tree
+     - GDS, sign-off without DRC
+     - -25.3 at sign-off (shift), met in func
+     - 0.05 ns (shift)
+     - -91.1 at sign-off (SS), -84.7 (FF)
      - 0 (M4 17%)
-     - not finished
+     - 0 router violations, deck not finished
      - not recorded
-     - `Top clock tree and global routing, first <top-1.rst>`_
+     - `Top clock tree, routing and GDS, first <top-1.rst>`_

@@ -44,6 +44,12 @@ modes = ["shift"]
 input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.25]
 
+# Scan pins from the tester, which sits beside the sample bus, with the stream's budget.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -22,6 +22,7 @@ export CORNER = WC
 export CORNERS = WC BC
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CHANNEL_VIEWS)/fpt_channel_WC.lib
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CHANNEL_VIEWS)/fpt_channel_BC.lib
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(CHANNEL_VIEWS)/fpt_channel_TC.lib
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang

@@ -11,8 +11,9 @@ files each) under a top level (`fpt_top`).
 ![Routed partition](runs/images/fpt_channel_route2.png)
 
 The design is **not signed off**. The partition passes `signoff run` (SIGNOFF PASS, run `route-2`).
-The top has been taken through its clock tree and global routing (run `top-1`); its detailed routing,
-GDS and sign-off run are not finished, and its known misses stand in `signoff/pending`. The RTL is frozen at commit `fa7e99a`.
+The top has been routed to GDS once (run `top-1`), and `signoff run` on it found misses in hold,
+clock slew, reset slew and several configuration items; its DRC had not finished when the run
+record was written. Every miss stands in `signoff/pending`. The RTL is frozen at commit `fa7e99a`.
 
 ## Targets and results
 
@@ -21,22 +22,22 @@ added them. Figures through a register file rest on its typical-only view and ar
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| clk_core | 1.125 GHz (888.8 ps), setup uncertainty 27 ps, hold 8 ps | partition at sign-off: +79.9 ps setup (SS), +9.5 ps hold (FF); top: top +22.5 ps at SS at global route (flow's estimate), routed top not yet timed | route-2, top-1 |
-| hclk | 400 MHz, AHB-Lite delays 1.25 ns | met at global route (flow's estimate) | top-1 |
-| Hold | no violation at any corner | partition +9.5 ps (FF); top -118.5 ps after the tree with 24.4 ns of TNS left after 11,392 hold buffers (flow's estimate, miss) | route-2, top-1 |
-| Flat timing | no violation across the hierarchy | not yet run on routed netlists (script and self-test in place) | top-1 |
-| Clock slew | 60 ps at the clock pins (sign-off, TT) | partition 16.8 ps; top not yet measured | route-2, top-1 |
+| clk_core | 1.125 GHz (888.8 ps), setup uncertainty 27 ps, hold 8 ps | partition at sign-off: +79.9 ps setup (SS), +9.5 ps hold (FF); top: top at sign-off: setup met in func mode, -25.3 ps in shift mode (from `rst_core_n`) | route-2, top-1 |
+| hclk | 400 MHz, AHB-Lite delays 1.25 ns | setup met at sign-off | top-1 |
+| Hold | no violation at any corner | partition +9.5 ps (FF); top top -91.1 ps (SS) and -84.7 ps (FF) at sign-off after 11,392 hold buffers (miss) | route-2, top-1 |
+| Flat timing | no violation across the hierarchy | fails: setup -0.7 ps (SS func), -34.3 ps (SS shift); hold down to -97.2 ps | top-1 |
+| Clock slew | 60 ps at the clock pins (sign-off, TT) | partition 16.8 ps; top 91.3 ps on 23 hclk pins at the east end (miss) | route-2, top-1 |
 | Throughput | 256 cycles per 512-bin pulse | 256 | bench-1 |
 | Report latency | at most 300 cycles | 186 in the workload run, 187 worst over all runs | bench-1 |
 | Partition outline | rectangle at 52% starting utilization | 81.216 x 120.96 um core, 52.0% | place-2 |
 | Channels between partitions | at most 12 um | 10.152 um | place-2 |
-| Layers | partitions M1-M6, top to M7, M8-M9 power | partition within M2 to M6 (sign-off routing check); top global route within M2 to M7 with no overflow (M4 17.5%) | route-2, top-1 |
+| Layers | partitions M1-M6, top to M7, M8-M9 power | partition within M2 to M6 (sign-off routing check); top routed within M2 to M7 with no router violations (sign-off routing check) | route-2, top-1 |
 | SLVT share | at most 28% of cells | 13.8% (partition, routed); top 7.7% at global route | route-2, top-1 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.31% (VSS), 0.28% (VDD); top not yet run; sum not yet run | route-2, top-1 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.31% (VSS), 0.28% (VDD); top not run (its workload fails on the final netlist); sum not run | route-2, top-1 |
 | Cells | about 26,000 per partition, 12,000 at the top | 27,282 placed in the partition (with buffers); top 38,030 at global route, of which 11,392 hold buffers | route-2, top-1 |
 | Coverage | 90% lines and branches | 99.6% / 99.1% (partition), 99.7% / 99.4% (top) | bench-1 |
 | Mutants | 85% of all, 70% in control | 29/30 and 18/20 (partition), 28/30 and 18/20 (top) | bench-1 |
-| Scan | every chain shifts on the final netlists | partition: four chains of 1,010 and 1,011 flops pass on the routed netlist; top: ten chains (688 to 5,229 flops with the partitions) pass on the placed netlist, not yet on the routed one | top-1 |
+| Scan | every chain shifts on the final netlists | all four partition chains and all ten top chains (688 to 5,241 flops, through the partitions) pass on the routed netlists | top-1 |
 
 ## Test
 
@@ -105,18 +106,21 @@ from a report, a review finding or a failing test, and the revised design (ECO) 
 
 ## Open items
 
-- Top: detailed routing, GDS, hand-off views and a whole `signoff run`. Run `top-1` reached global
-  routing with no overflow and setup met, but hold is missed by up to 118.5 ps after 11,392 hold
-  buffers. The top's clock tree is about 700 ps deep at SS and the groups behind the clock gates,
-  the partitions and the ungated registers diverge near its root, so the 5% derate on the clock
-  alone costs about 65 ps of hold between groups; most of the remaining misses are on input ports
-  and scan shift paths between groups. The next tree must diverge later or be shallower.
-- Flat timing, the top's scan flush, the summed static drop and the top's SLVT share on the routed
-  top, which `make signoff` runs once the top is routed.
+- Top hold: -91.1 ps at SS and -84.7 ps at FF at sign-off, on about 2,000 endpoints, after 11,392
+  hold buffers. The top's clock tree is about 700 ps deep at SS and the groups behind the clock gates,
+  the partitions and the ungated registers diverge near its root, so the 5% derate on the clock alone
+  costs about 65 ps of hold between groups; most misses are on input ports and scan shift paths
+  between groups. The next tree must diverge later or be shallower. Flat timing shows the same.
+- Top clock slew at the east end of hclk (91.3 ps at TT) and the slew of the `rst_core_n` net
+  (1.61 ns); setup in shift mode from `rst_core_n` (-25.3 ps).
+- Top sign-off configuration: `[[allow]]` entries for the register map's constant `hrdata` bits and
+  unused AHB inputs, `[[crossing]]` entries, the partitions' `scan_in` pins under `[[inserted]]`, and
+  the bench's check that `scan_out` stays low, which holds for the RTL only and fails the final
+  netlist's gate-level runs (and so power and IR drop at the top).
+- The top's DRC result, `levels` and `record`, and the summed static drop.
 - The top synthesizes to 23,238 cells against the size check's bar of 24,000 (1.5 times the
   specification's 16,000); the collector's input buffers (eight of 8 words) hold most of its flops.
-- The partition's hold at FF is +9.5 ps (a register file's write enable); flat timing may read it a
-  few ps worse.
+- The partition's hold at FF is +9.5 ps (a register file's write enable).
 - The revised (ECO) design and its sign-off.
 - Seven mutants survive at the two levels; `runs/bench-mutants-1.rst` gives the reasoning why none can
   change an output.
