@@ -148,8 +148,8 @@ gives the clock that a port is timed against.
      - chain outputs, tied low in the RTL and driven by the chains after scan insertion
 
 In functional mode ``scan_en`` and ``test_mode`` must be low. ``scan_out`` carries data only
-while the chains shift, so the tester samples it at the shift rate, and in functional mode it shows
-the state of the last flop of each chain, which no receiver reads.
+while the chains shift, so the tester samples it at the shift rate. Each chain output passes a gate
+with ``scan_en`` after scan insertion, so it stays low in functional mode, as in the RTL.
 
 Sample bus
 ----------

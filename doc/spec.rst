@@ -611,6 +611,9 @@ shift does not disturb the memories.
 ``scan_en`` and ``test_mode`` are static test controls and reach the partitions
 without registers. In the RTL the partitions' ``scan_in`` is tied low and their
 ``scan_out`` is left open, and both are connected when the chains are stitched.
+The top's ``scan_out`` pins are tied low in the RTL. After stitching, each chain
+end reaches its pin through an AND gate with ``scan_en``, so the pins stay low in
+functional mode at gate level as well.
 
 Floorplan
 =========
@@ -782,15 +785,24 @@ pin, and the twelve register-file clock gates hang on a branch of their own that
 leaves the root ahead of the register tree, one buffer for each macro column and one
 beside each macro, so the macros are clocked before the flops.
 
-In the top, the tree builder clocks the spine's registers, the 110 clock gates and
-the eight partition clock pins from the ``clk_core`` pin, reading each partition's
-insertion delay from the clock tree path arcs of its timing view. It takes a clock
-gate's clock pin as a sink and does not count the branch behind it, so the registers
-behind the gates spread over about 120 ps. After the tree is built, our own step
-(``flow/fpt_top/clock_balance.tcl``) delays every gate, every partition pin and the
-root of the ungated registers by a chain of BUFx2 until each group's mean arrival at
-SS (for a partition, its pin plus the midpoint of its min and max clock tree path)
-meets the latest group. hclk serves only the east end and is balanced the same way.
+In the top, the upper levels of both clock trees are our own
+(``flow/fpt_top/spine_tree.tcl``). The spine is cut into taps of 48 um, and a binary
+tree of BUFx12, split at the median tap and repeated at least every 100 um, reaches
+each tap from the clock pin. A tap drives the partition clock pin in it, the clock
+gates with more than 200 registers behind them, and two root buffers, one for its
+ungated registers and one for its other clock gates. The tree builder then builds
+only the local trees behind the root buffers and behind every clock gate. After the
+tree is built, our own step (``flow/fpt_top/clock_balance.tcl``) delays every group
+that arrives ahead of the latest partition by a chain of BUFx2 until its mean arrival
+at SS meets it. A group is a clock gate, a partition (its pin plus the midpoint of the
+min and max clock tree path of its view) or the ungated registers of one tap. A group
+that is later than the partitions, such as the settings register behind its single
+gate, stays late. hclk serves the east half of the spine and is balanced the same way
+to its latest group.
+
+The scan chains at the top take the registers of one clock gate in a row, and the
+gates' groups in turn from east to west, so that a shift path rarely joins two
+branches of the tree.
 
 Budgets
 -------

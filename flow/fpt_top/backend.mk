@@ -5,10 +5,12 @@ include $(FLOW_DIR)/fpt_top/config.mk
 export ADDITIONAL_GDS = $(CHANNEL_VIEWS)/6_final.gds
 
 # Clock tree
-# The platform estimates clock wires at 51 ohm/um, and M5 has 19, so the tree is built
-# with M5's values. Our own hook then delays the clock gates and partitions that arrive
-# early (clock_balance.tcl) and repairs timing with the constraints read again on the
-# built tree, so that the port budgets count from the registers' mean clock arrival.
+# Our own trunk along the spine reaches taps of 48 um (spine_tree.tcl), and the tree
+# builder only builds the local trees behind each tap and clock gate. The platform
+# estimates clock wires at 51 ohm/um, and M5 has 19, so the local trees are built with
+# M5's values. Our own hook then delays the groups that arrive ahead of the partitions
+# (clock_balance.tcl) and repairs timing with the constraints read again on the built
+# tree, so that the port budgets count from the registers' mean clock arrival.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/fpt_top/cts_pre.tcl

@@ -1,13 +1,11 @@
 # Clock gate and partition balance
 
 # The tree builder takes a clock gate's clock pin as a sink and does not count the branch
-# behind it, so the registers behind the top's 110 gates arrived anywhere from 526 to
-# 646 ps at SS, and the partitions' flops (clock pin plus their own insertion delay)
-# about 60 ps ahead of the top's ungated registers. We delay every group that arrives
-# early by a chain of buffers ahead of its clock pin, so that each group meets the
-# latest one. The ungated registers are delayed as one group, at the root of their tree.
-# A partition's own insertion delay is read from its timing view, midway between its min
-# and max clock tree path.
+# behind it, and a partition's flops lie behind its own insertion delay. We delay every
+# group that arrives early by a chain of buffers ahead of its clock pin, so that each
+# group meets the partitions. A group is a clock gate, a partition, or the ungated
+# registers of one spine tap, delayed at their root buffer. A partition's own insertion
+# delay is read from its timing view, midway between its min and max clock tree path.
 
 # Clock gate or partition behind a register clock pin, or the clock port
 proc ::balance_group {iterm} {
@@ -30,6 +28,9 @@ proc ::balance_group {iterm} {
       return ungated
     }
     if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    if {[string match spine_*_registers_* [$driver getName]]} {
       return [$driver getName]
     }
     set path [linsert $path 0 $driver]
@@ -145,8 +146,20 @@ proc ::clock_balance {buffer_cell stage_ps liberty} {
         }
         dict set arrivals $group $latency
       }
+      # The partitions set the target where a clock reaches them. A group that is later
+      # still stays late, so that one deep branch does not delay the whole tree.
       if {![dict exists $targets $clock]} {
-        dict set targets $clock [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set blocks {}
+        dict for {group arrival} $arrivals {
+          set inst [$block findInst $group]
+          if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            lappend blocks $arrival
+          }
+        }
+        if {[llength $blocks] == 0} {
+          set blocks [dict values $arrivals]
+        }
+        dict set targets $clock [tcl::mathfunc::max {*}$blocks]
       }
       set target [dict get $targets $clock]
       puts [format "Clock balance: pass %d, %s registers to %.1f ps" $pass $clock $target]
@@ -168,8 +181,10 @@ proc ::clock_balance {buffer_cell stage_ps liberty} {
           set inst [$block findInst $group]
           if {[[$inst getMaster] isBlock]} {
             ::balance_chain $inst $::balance_pins($group) $count $buffer_cell
-          } else {
+          } elseif {[string match ICG* [[$inst getMaster] getName]]} {
             ::balance_chain $inst CLK $count $buffer_cell
+          } else {
+            ::balance_chain $inst A $count $buffer_cell
           }
         }
         incr added $count

@@ -18,9 +18,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Setup and hold at both corners
-# The stock cap of 20% of the instances in new buffers stopped hold repair at 5,613
-# buffers with 12,707 endpoints under the margin, most of them scan shift paths between
-# branches of the 700 ps tree, where the 5% derate on the clock leaves a few ps.
+# The stock cap of 20% of the instances in new buffers once stopped hold repair with
+# thousands of scan shift paths under the margin, so the cap is raised.
 repair_timing_helper -max_buffer_percent 80
 
 detailed_placement

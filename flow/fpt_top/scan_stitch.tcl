@@ -51,6 +51,53 @@ proc ::scan_columns {flops column} {
   return $order
 }
 
+# Clock gate behind a clock pin, or "" for an ungated register
+proc ::clock_gate_of {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Flops of one clock gate follow each other, and the gates' groups go east to west by
+# their mean position. A shift path between two branches of the clock tree needs hold
+# buffers for the skew and derate between them, and a chain that mixed the branches by
+# location alone took 6,400 of them.
+proc ::scan_order {flops column} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [::clock_gate_of [[[lindex $flop 0] findITerm CLK] getNet]] $flop
+  }
+  set centers {}
+  dict for {gate members} $groups {
+    set sum 0.0
+    foreach flop $members {
+      set sum [expr {$sum + [lindex $flop 1]}]
+    }
+    lappend centers [list $gate [expr {$sum / [llength $members]}]]
+  }
+  set order {}
+  foreach entry [lsort -real -decreasing -index 1 $centers] {
+    lappend order {*}[::scan_columns [dict get $groups [lindex $entry 0]] $column]
+  }
+  return $order
+}
+
 # Moves the last flop that may end a chain to its end. SCAN_END_EXCLUDE matches the
 # first stages of synchronisers, as a glob on the instance name without its escapes.
 proc ::scan_end {order exclude} {
@@ -153,9 +200,11 @@ foreach inst [$block getInsts] {
 }
 
 # Stitching
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [::port_net [$block findBTerm scan_en]]
 set lengths {}
 for {set chain 0} {$chain < 10} {incr chain} {
-  set order [::scan_columns [dict get $groups $chain] $column]
+  set order [::scan_order [dict get $groups $chain] $column]
   if {$chain >= 8} {
     set order [::scan_end $order $end_exclude]
   }
@@ -176,8 +225,18 @@ for {set chain 0} {$chain < 10} {incr chain} {
     }
   }
 
-  # Chain end to the scan output, in place of its tie cell
+  # Chain end to the scan output through a gate with scan_en, in place of its tie cell
+  # The gate holds scan_out low in functional mode, as the RTL does, so that the pins
+  # only toggle while the chains shift.
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  set previous [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $previous
   set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set port_box [$bterm getBBox]
+  $gate setLocation [$port_box xMin] [[$block getCoreArea] yMin]
+  $gate setPlacementStatus PLACED
   set sink $bterm
   foreach iterm [[$bterm getNet] getITerms] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
