@@ -25,9 +25,33 @@ proc scan_loads {net inversions} {
       lappend found {*}[scan_loads [[$inst findITerm Y] getNet] $inversions]
     } elseif {[regexp {^(INV|CKINV)} $master]} {
       lappend found {*}[scan_loads [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
+    } elseif {[regexp {^AND2} $master]} {
+      # Gate that holds a chain's scan_out low unless scan_en is high
+      set other [$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]]
+      if {[port_behind [$other getNet]] eq "scan_en"} {
+        lappend found {*}[scan_loads [[$inst findITerm Y] getNet] $inversions]
+      }
     }
   }
   return $found
+}
+
+# Input port behind a net, through buffers
+proc port_behind {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      return [port_behind [[[$iterm getInst] findITerm A] getNet]]
+    }
+  }
+  return ""
 }
 
 # Clock port behind a clock net, through buffers, inverters and clock gates
