@@ -119,3 +119,13 @@ figures only show where hold buffers will go.
      - 0 router violations, deck not finished
      - not recorded
      - `Top clock tree, routing and GDS, first <top-1.rst>`_
+   * - top-2
+     - fpt_top
+     - GDS, whole sign-off
+     - -62.4 at sign-off (SS func, one scan input), +17.5 at global route
+     - 0.06 ns (SS func)
+     - -8.7 at sign-off (FF, 5 endpoints)
+     - 0 (M4 18%)
+     - 0 router violations, deck passed
+     - 5,513 (cell area of the top's own cells)
+     - `Top with its own clock trunk, routing, GDS and timing ECO <top-2.rst>`_

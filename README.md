@@ -11,33 +11,36 @@ files each) under a top level (`fpt_top`).
 ![Routed partition](runs/images/fpt_channel_route2.png)
 
 The design is **not signed off**. The partition passes `signoff run` (SIGNOFF PASS, run `route-2`).
-The top has been routed to GDS once (run `top-1`), and `signoff run` on it found misses in hold,
-clock slew, reset slew and several configuration items; its DRC had not finished when the run
-record was written. Every miss stands in `signoff/pending`. The RTL is frozen at commit `fa7e99a`.
+The top, routed to GDS in run `top-2` with its own clock trunk, passes every check of `signoff run`
+but slack, clocks, power, IR drop and record: one func-mode scan input path, five hold endpoints at
+FF, seven clock pins and one port register over their limits, and a locked power limit that names a
+macro the top does not hold. Every miss stands in `signoff/pending`. The RTL is frozen at commit
+`fa7e99a`.
 
 ## Targets and results
 
-Figures from runs `route-2`, `top-1`, `place-2` and `bench-1` in [runs](runs/index.rst), on the commits that
+Figures from runs `route-2`, `top-2`, `place-2` and `bench-1` in [runs](runs/index.rst), on the commits that
 added them. Figures through a register file rest on its typical-only view and are estimates.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| clk_core | 1.125 GHz (888.8 ps), setup uncertainty 27 ps, hold 8 ps | partition at sign-off: +79.9 ps setup (SS), +9.5 ps hold (FF); top: top at sign-off: setup met in func mode, -25.3 ps in shift mode (from `rst_core_n`) | route-2, top-1 |
-| hclk | 400 MHz, AHB-Lite delays 1.25 ns | setup met at sign-off | top-1 |
-| Hold | no violation at any corner | partition +9.5 ps (FF); top top -91.1 ps (SS) and -84.7 ps (FF) at sign-off after 11,392 hold buffers (miss) | route-2, top-1 |
-| Flat timing | no violation across the hierarchy | fails: setup -0.7 ps (SS func), -34.3 ps (SS shift); hold down to -97.2 ps | top-1 |
-| Clock slew | 60 ps at the clock pins (sign-off, TT) | partition 16.8 ps; top 91.3 ps on 23 hclk pins at the east end (miss) | route-2, top-1 |
+| clk_core | 1.125 GHz (888.8 ps), setup uncertainty 27 ps, hold 8 ps | partition at sign-off: +79.9 ps setup (SS), +9.5 ps hold (FF); top at sign-off: setup met in shift mode, -62.4 ps in func mode on one path from `scan_in[0]` (miss) | route-2, top-2 |
+| hclk | 400 MHz, AHB-Lite delays 1.25 ns | setup met at sign-off | top-2 |
+| Hold | no violation at any corner | partition +9.5 ps (FF); top -8.7 ps (FF) on 5 endpoints at sign-off after 4,360 hold buffers (miss) | route-2, top-2 |
+| Flat timing | no violation across the hierarchy | fails: setup -72.4 ps (SS func, `scan_in[0]`), hold -7.8 ps (FF func); shift mode met | top-2 |
+| Clock slew | 60 ps at the clock pins (sign-off, TT) | partition 16.8 ps; top 67 ps on 7 settings registers (miss) | route-2, top-2 |
 | Throughput | 256 cycles per 512-bin pulse | 256 | bench-1 |
 | Report latency | at most 300 cycles | 186 in the workload run, 187 worst over all runs | bench-1 |
 | Partition outline | rectangle at 52% starting utilization | 81.216 x 120.96 um core, 52.0% | place-2 |
 | Channels between partitions | at most 12 um | 10.152 um | place-2 |
-| Layers | partitions M1-M6, top to M7, M8-M9 power | partition within M2 to M6 (sign-off routing check); top routed within M2 to M7 with no router violations (sign-off routing check) | route-2, top-1 |
-| SLVT share | at most 28% of cells | 13.8% (partition, routed); top 7.7% at global route | route-2, top-1 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.31% (VSS), 0.28% (VDD); top not run (its workload fails on the final netlist); sum not run | route-2, top-1 |
-| Cells | about 26,000 per partition, 12,000 at the top | 27,282 placed in the partition (with buffers); top 38,030 at global route, of which 11,392 hold buffers | route-2, top-1 |
+| Layers | partitions M1-M6, top to M7, M8-M9 power | partition within M2 to M6 (sign-off routing check); top routed within M2 to M7 with no router violations (sign-off routing check) | route-2, top-2 |
+| DRC | no marker beyond a stock block's rules | partition and top pass sign-off's deck (sampled windows) | route-2, top-2 |
+| SLVT share | at most 28% of cells | 13.8% (partition, routed); top 9.7% (routed) | route-2, top-2 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.31% (VSS), 0.28% (VDD); top not run (a locked power limit names the register file, which the top does not hold); sum not run | route-2, top-2 |
+| Cells | about 26,000 per partition, 12,000 at the top | 27,282 placed in the partition (with buffers); top 30,635 routed, of which 4,360 hold buffers | route-2, top-2 |
 | Coverage | 90% lines and branches | 99.6% / 99.1% (partition), 99.7% / 99.4% (top) | bench-1 |
 | Mutants | 85% of all, 70% in control | 29/30 and 18/20 (partition), 28/30 and 18/20 (top) | bench-1 |
-| Scan | every chain shifts on the final netlists | all four partition chains and all ten top chains (688 to 5,241 flops, through the partitions) pass on the routed netlists | top-1 |
+| Scan | every chain shifts on the final netlists | all four partition chains and all ten top chains (688 to 5,241 flops, through the partitions) pass on the routed netlists | top-2 |
 
 ## Test
 
@@ -56,7 +59,8 @@ make signoff
 ```
 
 This rebuilds both levels from a clean checkout to GDS (partition, its timing views one corner per
-session, then the top), writes the hand-off views to `build/handoff/` (GDS, LEF, Liberty at WC, TC
+session, then the top and the timing ECO stage that repairs its last hold and clock slew misses on the
+routed database), writes the hand-off views to `build/handoff/` (GDS, LEF, Liberty at WC, TC
 and BC, netlist, SPEF and the SDC of each mode), runs `signoff run` on both levels and then our own
 checks: floorplan and partition row, SLVT share on the routed levels, mask registers, the scan flush
 through every chain, flat timing, the summed static drop, and the four-state run, each also on its bad
@@ -106,18 +110,22 @@ from a report, a review finding or a failing test, and the revised design (ECO) 
 
 ## Open items
 
-- Top hold: -91.1 ps at SS and -84.7 ps at FF at sign-off, on about 2,000 endpoints, after 11,392
-  hold buffers. The top's clock tree is about 700 ps deep at SS and the groups behind the clock gates,
-  the partitions and the ungated registers diverge near its root, so the 5% derate on the clock alone
-  costs about 65 ps of hold between groups; most misses are on input ports and scan shift paths
-  between groups. The next tree must diverge later or be shallower. Flat timing shows the same.
-- Top clock slew at the east end of hclk (91.3 ps at TT) and the slew of the `rst_core_n` net
-  (1.61 ns); setup in shift mode from `rst_core_n` (-25.3 ps).
-- Top sign-off configuration: `[[allow]]` entries for the register map's constant `hrdata` bits and
-  unused AHB inputs, `[[crossing]]` entries, the partitions' `scan_in` pins under `[[inserted]]`, and
-  the bench's check that `scan_out` stays low, which holds for the RTL only and fails the final
-  netlist's gate-level runs (and so power and IR drop at the top).
-- The top's DRC result, `levels` and `record`, and the summed static drop.
+- Top timing at sign-off (run `top-2`): func-mode setup -62.4 ps on the path from `scan_in[0]` to
+  its chain's first flop, 700 um from the scan pins (now bounded by one shift period, since with
+  `scan_en` low no register reads it; not yet confirmed by a whole run), and hold -8.7 ps at FF on 5
+  shift paths into the settings register, whose clock branch stays about 100 ps later than the
+  partitions'. The timing ECO stage (`make top-eco`) repairs them on the routed database; its result is in
+  `runs/top-2.rst`.
+- Top clocks: 67 ps of clock slew at TT on 7 settings registers behind one leaf buffer (the timing ECO
+  stage takes a larger one), and 50.0 ps of port skew on the first flop of chain 5 (limit 44.4 ps),
+  in a collector group that arrives after the partitions. A chain that starts and ends on ungated
+  registers, or a balance that also reaches the late groups, is the next step.
+- Top power and IR drop: the locked limits give `fakeregfile_128x64` a macro power of 4 mW, but at
+  the top the register files sit inside the hardened partitions, so sign-off's workload run stops
+  before it measures anything. This limit misstates the top level and stays listed; the summed
+  static drop waits on it.
+- `record` for the top, and a whole `make signoff` from a clean checkout (the stages have been run one
+  by one).
 - The top synthesizes to 23,238 cells against the size check's bar of 24,000 (1.5 times the
   specification's 16,000); the collector's input buffers (eight of 8 words) hold most of its flops.
 - The partition's hold at FF is +9.5 ps (a register file's write enable).
