@@ -11,4 +11,7 @@ set_case_analysis 0 [get_ports test_mode]
 # mode. Sign-off's equivalence check proves it: with scan_en at 0 the netlist's registers
 # and outputs equal the RTL's, which never reads scan_in. Chains 0 to 7 start up to 700 um
 # from the scan pins at the east end, and the 400 ps budget left -62 ps at SS (run top-2).
-set_max_delay 10000 -from [get_ports {scan_in[*]}]
+# Before the chains are stitched the pins reach nothing.
+if {[llength [get_fanout -from [get_ports {scan_in[0]}] -flat -endpoints_only]] > 0} {
+  set_max_delay 10000 -from [get_ports {scan_in[*]}]
+}
