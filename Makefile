@@ -166,7 +166,6 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fpt_top/config.mk \
 	FLOW_SDC=$(BUILD)/fpt_top/flow.sdc
 TOP_RESULTS = $(BUILD)/results/asap7/fpt_top/base
 TOP_PLACED = $(TOP_RESULTS)/3_3_place_gp.odb
-TOP_FINAL = $(BUILD)/results/asap7/fpt_top/eco
 
 $(BUILD)/fpt_top/flow.sdc: flow/fpt_top/clock_func.sdc flow/fpt_top/flow_mode.sdc flow/fpt_top/drivers.sdc flow/fpt_top/ports.sdc
 	mkdir -p $(dir $@)
@@ -224,14 +223,15 @@ TOP_VIEW_SDC = $(CURDIR)/flow/fpt_top/clock_func.sdc $(CURDIR)/flow/fpt_top/port
 
 top-abstract:
 	for corner in WC TC BC; do \
-	  $(TOP_BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	  $(TOP_BACKEND) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNERS=$$corner ABSTRACT_STAGE=6_final VIEW_SDC="$(TOP_VIEW_SDC)" || exit 1; \
 	done
 
 # Last hold and clock slew misses repaired on the routed top (flow/fpt_top/eco.tcl), then its
-# final report and GDS again, in TOP_FINAL
+# final report and GDS again, in results/asap7/fpt_top/eco. Not yet part of the rebuild: its
+# detailed route on run top-2 did not converge (1,050 and 999 violations after two passes).
 top-eco: $(BUILD)/fpt_top/flow.sdc
-	mkdir -p $(TOP_FINAL)
+	mkdir -p $(BUILD)/results/asap7/fpt_top/eco
 	$(TOP_BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/fpt_top/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(TOP_BACKEND) FLOW_VARIANT=eco do-6_report do-gds
 
@@ -241,7 +241,7 @@ HANDOFF = $(CURDIR)/build/handoff
 
 handoff:
 	for level in fpt_channel fpt_top; do \
-	  results=$(BUILD)/results/asap7/$$level/$$(test $$level = fpt_top && echo eco || echo base); \
+	  results=$(BUILD)/results/asap7/$$level/base; \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
 	  cp $$results/$$level.lef $(HANDOFF)/$$level/$$level.lef || exit 1; \
@@ -261,7 +261,6 @@ signoff:
 	$(MAKE) channel-route
 	$(MAKE) channel-abstract CHANNEL_ABSTRACT_STAGE=6_final
 	$(MAKE) top-route CHANNEL_ABSTRACT_STAGE=6_final
-	$(MAKE) top-eco CHANNEL_ABSTRACT_STAGE=6_final
 	$(MAKE) top-abstract CHANNEL_ABSTRACT_STAGE=6_final
 	$(MAKE) handoff
 	$(MAKE) -k signoff-checks
@@ -281,7 +280,7 @@ channel-scan-flush-bad:
 	scripts/scan_flush/selftest.sh fpt_channel $(CHANNEL_RESULTS)/6_final.v
 
 top-scan-flush:
-	scripts/scan_flush/run.sh fpt_top $(TOP_FINAL)/6_final.v $(CHANNEL_RESULTS)/6_final.v
+	scripts/scan_flush/run.sh fpt_top $(TOP_RESULTS)/6_final.v $(CHANNEL_RESULTS)/6_final.v
 
 # Flat timing of both levels' final netlists and parasitics, four sessions side by side
 flat-timing:
@@ -302,7 +301,7 @@ channel-vt-final:
 	VT_DB=$(CHANNEL_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
 
 top-vt-final:
-	VT_DB=$(TOP_FINAL)/6_final.odb openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
+	VT_DB=$(TOP_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
 
 signoff-channel:
 	signoff run signoff/fpt_channel.toml

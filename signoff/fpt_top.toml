@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/fpt_top/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/fpt_top/eco/6_final.odb"
-gds = "build/flow/results/asap7/fpt_top/eco/6_final.gds"
+odb = "build/flow/results/asap7/fpt_top/base/6_final.odb"
+gds = "build/flow/results/asap7/fpt_top/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

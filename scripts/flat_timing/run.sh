@@ -4,8 +4,8 @@ set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 RESULTS=$ROOT/build/flow/results/asap7
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-$RESULTS/fpt_top/eco/6_final.v}
-export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-$RESULTS/fpt_top/eco/6_final.spef}
+export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-$RESULTS/fpt_top/base/6_final.v}
+export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-$RESULTS/fpt_top/base/6_final.spef}
 export FLAT_PARTITION_NETLIST=${FLAT_PARTITION_NETLIST:-$RESULTS/fpt_channel/base/6_final.v}
 export FLAT_PARTITION_SPEF=${FLAT_PARTITION_SPEF:-$RESULTS/fpt_channel/base/6_final.spef}
 export FLAT_SDC_DIR=${FLAT_SDC_DIR:-$ROOT/flow/fpt_top}
