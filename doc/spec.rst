@@ -539,6 +539,12 @@ at least two destination cycles before its request is seen, so every crossing is
 bounded in the SDC by ``set_max_delay -ignore_clock_latency`` of one clk_core
 period, with its hold check removed.
 
+In functional mode the paths from ``scan_in`` are bounded by one shift period
+(10 ns). With ``scan_en`` low each pin reaches only the SI pin of its chain's
+first flop, which the flop does not select, and the equivalence check of the
+netlist against the RTL (which never reads ``scan_in``) confirms that no register
+depends on it then.
+
 Resets
 ======
 

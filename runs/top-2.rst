@@ -122,3 +122,36 @@ With ``scan_en`` low a ``scan_in`` pin reaches only the SI pin of its chain's fi
 flop does not select. Sign-off's equivalence check proves it, since with ``scan_en`` at 0 the
 netlist's registers and outputs equal the RTL's, which never reads ``scan_in``. ``mode_func.sdc``
 therefore bounds these paths by one shift period (10 ns), as the flow's own mode already did.
+
+``signoff run --only sdc,exceptions,constrained,slack,clocks`` on the same database with this bound
+(commit ``bb22189``) passed sdc, exceptions and constrained. Setup is then met in every mode (+73.3
+ps), and the port skew item passes too, since the scan input is no longer a port path within the
+period. The hold misses at FF (-8.7 ps, 5 endpoints) and the clock slew (67 ps on 7 pins) remain.
+The bound is applied only once ``scan_in`` reaches a flop, because the early run on the synthesized
+netlist failed the exceptions check while it matched no path (commit ``79be413``).
+
+Timing ECO stage
+================
+
+``make top-eco`` (``flow/fpt_top/eco.tcl``) reads the routed top with its SPEF and the constraints on
+the built tree, and matched sign-off's hold figures exactly (-8.7, -5.5, -0.7 and -0.6 ps at BC). A
+first attempt read the constraints without ``::clock_tree_built``, so the port budgets counted from
+ideal clocks (-463 ps of hold), and was stopped. The second resized one leaf of the settings
+register's tree (BUFx8 to BUFx12) and added 6 hold buffers::
+
+   [INFO RSZ-0046] Found 10 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   ECO: 18 nets rerouted
+
+Its detailed route then found violations across the whole die, not only at the 18 nets, and did not
+converge (1,050 after the first pass, 999 after the second), so it was stopped. The stage is kept as
+a target of its own and is not part of ``make signoff`` until its routing is understood. The hold
+and clock slew misses above stand.
+
+Left open
+=========
+
+Hold at FF on five shift paths into the settings register, and clock slew on seven of its clock pins.
+Both come from the settings register's single gate, whose 990 registers spread along the spine and
+whose branch arrives about 100 ps after the partitions. The power and IR checks wait on the locked
+macro power of the register file, and the record on a passing run.
