@@ -130,6 +130,30 @@ period. The hold misses at FF (-8.7 ps, 5 endpoints) and the clock slew (67 ps o
 The bound is applied only once ``scan_in`` reaches a flop, because the early run on the synthesized
 netlist failed the exceptions check while it matched no path (commit ``79be413``).
 
+Flat timing (``make flat-timing``, commit ``79be413``'s constraints) then gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - SS func
+     - +73.2
+     - +22.1
+   * - SS shift
+     - +170.5
+     - +27.7
+   * - FF func
+     - +265.4
+     - -7.8 (TNS -13.6)
+   * - FF shift
+     - +461.0
+     - +0.2
+
+The shift sessions also count 10,867 unconstrained endpoints (the stream outputs among them), which
+the script prints but does not judge; sign-off's own constrained check passes in both modes.
+
 Timing ECO stage
 ================
 

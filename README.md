@@ -26,7 +26,7 @@ added them. Figures through a register file rest on its typical-only view and ar
 | clk_core | 1.125 GHz (888.8 ps), setup uncertainty 27 ps, hold 8 ps | partition at sign-off: +79.9 ps setup (SS), +9.5 ps hold (FF); top at sign-off: +73.3 ps once the func-mode scan inputs get one shift period (whole run: -62.4 ps on one path from `scan_in[0]`) | route-2, top-2 |
 | hclk | 400 MHz, AHB-Lite delays 1.25 ns | setup met at sign-off | top-2 |
 | Hold | no violation at any corner | partition +9.5 ps (FF); top -8.7 ps (FF) on 5 endpoints at sign-off after 4,360 hold buffers (miss) | route-2, top-2 |
-| Flat timing | no violation across the hierarchy | fails: setup -72.4 ps (SS func, `scan_in[0]`), hold -7.8 ps (FF func); shift mode met | top-2 |
+| Flat timing | no violation across the hierarchy | fails on hold: -7.8 ps (FF func); setup +73.2 ps (SS func) with the scan-input bound, shift mode met | top-2 |
 | Clock slew | 60 ps at the clock pins (sign-off, TT) | partition 16.8 ps; top 67 ps on 7 settings registers (miss) | route-2, top-2 |
 | Throughput | 256 cycles per 512-bin pulse | 256 | bench-1 |
 | Report latency | at most 300 cycles | 186 in the workload run, 187 worst over all runs | bench-1 |
