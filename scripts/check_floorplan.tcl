@@ -407,6 +407,27 @@ proc through_buffers {net direction} {
   }
 }
 
+proc scan_out_source {net scan_enable} {
+  # Net that a chain's last flop drives: behind the scan_out buffers, and behind the AND
+  # gate that holds scan_out low unless scan_en is high, where the top has one.
+  set net [through_buffers $net backward]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![regexp {^AND2} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set a [through_buffers [[$inst findITerm A] getNet] backward]
+    set b [through_buffers [[$inst findITerm B] getNet] backward]
+    if {$b eq $scan_enable} {
+      return $a
+    }
+    if {$a eq $scan_enable} {
+      return $b
+    }
+  }
+  return $net
+}
+
 set scan_flops [dict create]
 set plain_flops 0
 foreach inst $cells {
@@ -445,7 +466,7 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
     lappend broken "chain $chain has no ports"
     continue
   }
-  set end_net [through_buffers [$scan_out getNet] backward]
+  set end_net [scan_out_source [$scan_out getNet] $scan_enable]
   set net [through_buffers [$scan_in getNet] forward]
   set length 0
   set last ""
