@@ -1,15 +1,15 @@
 name,figure,value
 fpt_channel,bench_pulse_cycles,256
 fpt_channel,bench_report_latency_cycles,186
-fpt_channel,cell_area_um2,3733.57
+fpt_channel,cell_area_um2,3733.89
 fpt_channel,core_area_um2,9823.89
 fpt_channel,die_area_um2,10132.3
 fpt_channel,excepted_endpoints,0
 fpt_channel,exceptions,4
-fpt_channel,hold_slack_ns,0.009503
+fpt_channel,hold_slack_ns,0.010037
 fpt_channel,period_ns,0.8888
-fpt_channel,power_mw,45.541
-fpt_channel,setup_slack_ns,0.079878
+fpt_channel,power_mw,45.575
+fpt_channel,setup_slack_ns,0.053247
 fpt_channel,synth_cells,26034
 fpt_channel,timed_endpoints,17540
-fpt_channel,wire_length_um,151053
+fpt_channel,wire_length_um,150770
