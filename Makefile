@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	channel-synth channel-floorplan channel-place channel-size channel-check channel-check-bad \
 	channel-timing channel-image channel-early channel-abstract channel-route \
 	top-synth top-floorplan top-place top-timing top-image top-check top-early \
-	top-route top-eco top-abstract handoff signoff signoff-checks signoff-channel signoff-top \
+	top-route top-abstract handoff signoff signoff-checks signoff-channel signoff-top \
 	channel-scan-flush channel-scan-flush-bad top-scan-flush top-check-bad own-checks flat-timing \
 	flat-timing-bad ir-sum ir-sum-bad channel-vt-final top-vt-final clean
 
@@ -226,14 +226,6 @@ top-abstract:
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNERS=$$corner ABSTRACT_STAGE=6_final VIEW_SDC="$(TOP_VIEW_SDC)" || exit 1; \
 	done
-
-# Last hold and clock slew misses repaired on the routed top (flow/fpt_top/eco.tcl), then its
-# final report and GDS again, in results/asap7/fpt_top/eco. Not yet part of the rebuild: its
-# detailed route on run top-2 did not converge (1,050 and 999 violations after two passes).
-top-eco: $(BUILD)/fpt_top/flow.sdc
-	mkdir -p $(BUILD)/results/asap7/fpt_top/eco
-	$(TOP_BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/fpt_top/eco.tcl RUN_LOG_NAME_STEM=eco
-	$(TOP_BACKEND) FLOW_VARIANT=eco do-6_report do-gds
 
 # Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of
 # each mode

@@ -24,7 +24,12 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 
 # Global routing
+# Ahead of it, register clock pins over CLOCK_LEAF_REACH um from their leaf buffer get a
+# buffer of their own; after it, setup and hold are repaired on the global routes'
+# parasitics (grt_pre.tcl). Sign-off limits clock slew to 60 ps at TT; seven registers
+# about 60 um from their leaf read 67 ps in run top-2.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fpt_top/grt_pre.tcl
+export CLOCK_LEAF_REACH = 40
 
 # Electrical repair
 # As in the partition, the repair after global routing aims 20% under the slew and

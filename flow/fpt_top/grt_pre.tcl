@@ -1,10 +1,20 @@
 # Before global routing
 
-# Setup repair only after global routing
-# At the top, hold repair on global-route parasitics ran for over 40 minutes (5,000
-# buffers, 2,260 iterations) and stalled at a TNS of -4.7 ns, most of it on input ports
-# and scan shift paths between branches of the 700 ps tree. Hold is repaired after the
-# tree only, and what is left is listed as a miss.
+# Far registers on a clock leaf get a buffer of their own (clock_leaves.tcl).
+source [file join [file dirname [info script]] clock_leaves.tcl]
+::clock_leaf_split $::env(CLOCK_LEAF_REACH) BUFx8_ASAP7_75t_L
+detailed_placement
+check_placement -verbose
+
+# Repair after global routing
+# The flow calls this after it has estimated the global routes' parasitics. In run top-1
+# hold repair here ran for over 40 minutes on the 700 ps tree and stalled; with the spine
+# trunk of run top-2 the tree left hold at +14.6 ps on placement estimates, but sign-off
+# found -8.7 ps at FF on five scan paths into the settings register once routed. Hold is
+# repaired here again, on the global routes' parasitics.
 proc ::repair_timing_helper {args} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
 }
