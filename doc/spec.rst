@@ -806,6 +806,12 @@ that is later than the partitions, such as the settings register behind its sing
 gate, stays late. hclk serves the east half of the spine and is balanced the same way
 to its latest group.
 
+Before global routing (``flow/fpt_top/clock_leaves.tcl``), every register clock pin
+more than 40 um from its leaf buffer moves to a new BUFx8 at the centroid of those
+pins, and a leaf buffer far from all of its registers moves to them, since the clock
+slew limit of 60 ps at TT is lost on the wire alone. Hold is repaired after the tree
+and again on the global routes' parasitics.
+
 The scan chains at the top take the registers of one clock gate in a row, and the
 gates' groups in turn from east to west, so that a shift path rarely joins two
 branches of the tree.

@@ -129,3 +129,53 @@ figures only show where hold buffers will go.
      - 0 router violations, deck passed
      - 5,513 (cell area of the top's own cells)
      - `Top with its own clock trunk, routing, GDS and timing ECO <top-2.rst>`_
+   * - rebuild-1
+     - fpt_channel
+     - GDS, whole sign-off (make signoff)
+     - +83.0 at sign-off
+     - 0
+     - +10.4 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 3,733
+     - `Whole rebuild and sign-off from a clean checkout <rebuild-1.rst>`_
+   * - rebuild-1
+     - fpt_top
+     - GDS, whole sign-off (make signoff)
+     - +30.0 at sign-off
+     - 0
+     - -1.2 at sign-off (FF, 1 endpoint)
+     - 0
+     - 0 router violations, deck passed
+     - 5,533
+     - `Whole rebuild and sign-off from a clean checkout <rebuild-1.rst>`_
+   * - route-3
+     - fpt_channel
+     - GDS, SIGNOFF PASS
+     - +53.2 at sign-off
+     - 0
+     - +10.0 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 3,734
+     - `Partition from a clean checkout with a fanout limit <route-3.rst>`_
+   * - top-3
+     - fpt_top
+     - GDS, sign-off without drc, then hold by Vt
+     - +58.4 at sign-off
+     - 0
+     - -1.1 at sign-off (FF, 1 endpoint); +0.6 after the Vt swap
+     - 0
+     - 0 router violations, deck not run
+     - not recorded
+     - `Top: hold at global route, far clock leaves, hold by Vt <top-3.rst>`_
+   * - top-4
+     - fpt_top
+     - GDS, sign-off of slack, clocks, electrical, routing and lvs
+     - +71.5 at sign-off
+     - 0
+     - +3.1 at sign-off (FF)
+     - 0
+     - 0 router violations, deck not run
+     - not recorded
+     - `Top: hold at global route, far clock leaves, hold by Vt <top-3.rst>`_

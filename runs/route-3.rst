@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Partition from a clean checkout with a fanout limit
-==================================================
+===================================================
 
 Run rebuild-1 rebuilt the partition from a clean checkout and found one net over the slew limit at
 FF (0.3295 ns against 0.32 ns on 22 of the 81 inputs behind ``u_threshold/place1992``, a BUFx10).
