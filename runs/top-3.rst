@@ -115,7 +115,16 @@ removed:
      - 20.4
      - 25.1 (limit 44.4)
 
-Not run on this database: drc, equiv, gatesim, mutants, power and the rest of the whole run; flat
-timing was started but not finished within the session.
+Flat timing (``scripts/flat_timing/run.sh`` on this database's netlist and SPEF with run route-2's
+partition) passes::
+
+   corner mode    setup WNS    setup TNS   hold WNS     hold TNS  unconstrained
+   slow   func         72.7          0.0       11.7          0.0              0
+   slow   shift       163.7          0.0       33.1          0.0          10867
+   fast   func        261.4          0.0        3.1          0.0              0
+   fast   shift       455.3          0.0        8.7          0.0          10867
+   FLAT TIMING PASS
+
+Not run on this database: drc, equiv, gatesim, mutants, power and the rest of the whole run.
 
 .. image:: images/fpt_top_top4.png

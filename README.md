@@ -31,7 +31,7 @@ Figures from runs `route-3`, `rebuild-1`, `top-4`, `top-2`, `route-2`, `place-2`
 | clk_core | 1.125 GHz (888.8 ps), setup uncertainty 27 ps, hold 8 ps | partition at sign-off: +53.2 ps setup (SS), +10.0 ps hold (FF); top at sign-off: +71.5 ps (SS) | route-3, top-4 |
 | hclk | 400 MHz, AHB-Lite delays 1.25 ns | setup met at sign-off | top-2 |
 | Hold | no violation at any corner | partition +10.0 ps (FF); top +3.1 ps (FF) at sign-off (run rebuild-1, commit `22f428d`: -1.2 ps on one endpoint) | route-3, top-4, rebuild-1 |
-| Flat timing | no violation across the hierarchy | fails on hold: -0.5 ps (FF, func and shift); setup +29.9 ps (SS func), +171.7 ps (SS shift) | rebuild-1 |
+| Flat timing | no violation across the hierarchy | passes: setup +72.7 ps (SS func), hold +3.1 ps (FF func), shift met (run rebuild-1: hold -0.5 ps at FF) | top-4, rebuild-1 |
 | Clock slew | 60 ps at the clock pins (sign-off, TT) | partition 18.2 ps; top 39.9 ps | route-3, top-4 |
 | Throughput | 256 cycles per 512-bin pulse | 256 | bench-1 |
 | Report latency | at most 300 cycles | 186 in the workload run, 187 worst over all runs | bench-1 |
@@ -117,8 +117,8 @@ from a report, a review finding or a failing test, and the revised design (ECO) 
   commit `22f428d`, before the partition's fanout limit, the top's clock leaves and the hold repairs
   after global routing and on the routed database. The top has not yet been built on run route-3's
   partition.
-- Run `top-4` was checked by `signoff run --only slack,clocks,electrical,routing,lvs`; drc, equiv,
-  gatesim, mutants and the rest wait for the next whole run. Its hold at FF is +3.1 ps.
+- Run `top-4` was checked by `signoff run --only slack,clocks,electrical,routing,lvs` and by flat
+  timing; drc, equiv, gatesim, mutants and the rest wait for the next whole run. Its hold at FF is +3.1 ps.
 - `hold_vt.tcl` (hold by threshold voltage on the routed database) is not called by the flow: run
   from the final report's hook, its extraction dropped the router's patches.
 - Top power and IR drop: the locked limits give `fakeregfile_128x64` a macro power of 4 mW, but at
@@ -126,9 +126,9 @@ from a report, a review finding or a failing test, and the revised design (ECO) 
   before it measures anything. This limit misstates the top level and stays listed; the summed
   static drop waits on it.
 - `record` for the top.
-- Flat timing (run `rebuild-1`): hold -0.5 ps at FF in both modes; runs top-3 and top-4 were not
-  timed flat. The shift sessions count 10,867 unconstrained endpoints, which the script prints but
-  does not judge.
+- Flat timing passes on run `top-4` with run route-2's partition (hold +3.1 ps at FF) and failed in
+  run `rebuild-1` (-0.5 ps). The shift sessions count 10,867 unconstrained endpoints, which the
+  script prints but does not judge.
 - The top synthesizes to 23,238 cells against the size check's bar of 24,000 (1.5 times the
   specification's 16,000); the collector's input buffers (eight of 8 words) hold most of its flops.
 - The partition's hold at FF is +10.0 ps (run route-3).
