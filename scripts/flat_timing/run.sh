@@ -62,7 +62,8 @@ for session in $SESSIONS; do
     continue
   fi
   awk '$3 < 0 { print "FAIL " $1 " " $2 ": setup slack " $3 " ps" }
-       $5 < 0 { print "FAIL " $1 " " $2 ": hold slack " $5 " ps" }' "$row" | grep . && status=1
+       $5 < 0 { print "FAIL " $1 " " $2 ": hold slack " $5 " ps" }
+       $7 > 0 { print "FAIL " $1 " " $2 ": " $7 " unconstrained endpoints" }' "$row" | grep . && status=1
 done
 
 if [ $status -ne 0 ]; then

@@ -1,6 +1,7 @@
 #!/bin/bash
-# Flat timing must fail on constraints with clk_core cut to 400 ps, and on a partition
-# SPEF that has lost a net. Each case runs the slow corner in func mode only.
+# Flat timing must fail on constraints with clk_core cut to 400 ps, on a partition SPEF
+# that has lost a net, and on constraints without the stream's output delays. The first
+# two cases run the slow corner in func mode only, the third in shift mode only.
 set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 WORK=${FLAT_SELFTEST_OUT:-$ROOT/build/flat/selftest}
@@ -40,6 +41,27 @@ if [ $result -ne 0 ] && grep -q "^FAIL slow func: .*unannotated" "$WORK/spef.log
   echo "selftest: the damaged SPEF fails as it must"
 else
   echo "selftest: the damaged SPEF was not caught"
+  status=1
+fi
+
+# Unconstrained outputs
+# Without their output delays the stream's ports are unconstrained endpoints.
+rm -rf "$WORK/sdc"
+mkdir -p "$WORK/sdc"
+cp "$ROOT"/flow/fpt_top/*.sdc "$WORK/sdc/"
+sed -i '/^set_output_delay .* \$stream$/d' "$WORK/sdc/ports.sdc"
+if grep -q '\$stream$' "$WORK/sdc/ports.sdc"; then
+  echo "selftest: the stream's output delays could not be removed"
+  exit 1
+fi
+FLAT_SDC_DIR=$WORK/sdc FLAT_OUT=$WORK/outputs FLAT_SESSIONS=slow_shift \
+  "$ROOT/scripts/flat_timing/run.sh" > "$WORK/outputs.log" 2>&1
+result=$?
+cat "$WORK/outputs.log"
+if [ $result -ne 0 ] && grep -q "^FAIL slow shift: [0-9]* unconstrained endpoints" "$WORK/outputs.log"; then
+  echo "selftest: the unconstrained outputs fail as they must"
+else
+  echo "selftest: the unconstrained outputs were not caught"
   status=1
 fi
 

@@ -105,6 +105,21 @@ foreach name [list clock_$mode mode_$mode drivers ports] {
 }
 set_propagated_clock [all_clocks]
 
+# In shift mode scan_en holds every clock gate's SE at 1, and OpenSTA then passes no clock
+# edge through the ICG cell, which would leave every register behind a gate unclocked.
+# The session sets SE to 0 on each gate instead: the clock then reaches those registers
+# through the gate as it does through an open gate. Message 1521 says that this constant
+# differs from the propagated one, once for each gate.
+if {$mode eq "shift"} {
+  set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+  if {[llength $gates] == 0} {
+    fail "no clock gate found"
+  }
+  suppress_msg 1521
+  set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+  puts "clock gates opened for shift: [llength $gates]"
+}
+
 # The register file has only a typical view, so its delays get the partition's 10% derate,
 # which the top's constraints leave out.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]

@@ -76,7 +76,7 @@ folder.
 |---|---|---|
 | Floorplan, pins, macros, chains, starting utilization, partition row and channel width | `scripts/check_floorplan.tcl` | `damage_floorplan.tcl`, `damage_utilisation.tcl`, `damage_partition_row.tcl` |
 | Background mask registers kept for the ECO | `scripts/check_mask_registers.tcl` | `damage_mask_registers.tcl` |
-| SLVT share | at most 28% of cells | 13.8% (partition, routed); top 9.5% (routed) | rebuild-1, top-4 |
+| SLVT share, placed and routed | `scripts/check_vt_share.tcl` | `damage_vt_share.tcl` |
 | Scan flush on the final netlists (Verilator) | `scripts/scan_flush/run.sh` | `scripts/scan_flush/selftest.sh` (two chains cut) |
 | Flat timing of both levels in sta, SS and FF, func and shift | `scripts/flat_timing/run.sh` | `scripts/flat_timing/selftest.sh` (period cut, a net dropped from the SPEF) |
 | Static drop of both levels added per rail | `scripts/ir_sum/ir_sum.tcl` | `scripts/ir_sum/selftest.tcl` |
