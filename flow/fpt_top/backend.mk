@@ -36,6 +36,8 @@ export CLOCK_LEAF_REACH = 40
 # capacitance limits, since routed M2 and M3 wires are more resistive than it sees.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+# After global routing, wires over this length (um) are split as well (grt_pre.tcl).
+export GRT_MAX_WIRE_LENGTH = 100
 
 # Final report
 # The stock resistance table stops at M7, and the drop analysis stops on the M8 and M9 mesh

@@ -7,6 +7,15 @@ detailed_placement
 check_placement -verbose
 
 # Repair after global routing
+# Electrical repair on the global routes' parasitics also splits wires over
+# GRT_MAX_WIRE_LENGTH um. In run rebuild-2 a BUFx3 drove a 128 um wire to one inverter
+# in the collector (4.2 kOhm and 30 fF extracted): placement's and global routing's estimates
+# passed it, and sign-off read 328 ps of slew at SS against 320 (the next pin read 271 ps).
+proc ::repair_design_helper {} {
+  repair_design -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) \
+    -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)
+}
+
 # The flow calls this after it has estimated the global routes' parasitics. In run top-1
 # hold repair here ran for over 40 minutes on the 700 ps tree and stalled; with the spine
 # trunk of run top-2 the tree left hold at +14.6 ps on placement estimates, but sign-off
