@@ -179,3 +179,23 @@ figures only show where hold buffers will go.
      - 0 router violations, deck not run
      - not recorded
      - `Top: hold at global route, far clock leaves, hold by Vt <top-3.rst>`_
+   * - rebuild-2
+     - fpt_channel
+     - GDS, SIGNOFF PASS (make signoff)
+     - +53.2 at sign-off
+     - 0
+     - +10.0 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 3,734
+     - `Second whole rebuild and sign-off from a clean checkout <rebuild-2.rst>`_
+   * - rebuild-2
+     - fpt_top
+     - GDS, whole sign-off (make signoff)
+     - +69.8 at sign-off
+     - 0
+     - +5.5 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 5,559
+     - `Second whole rebuild and sign-off from a clean checkout <rebuild-2.rst>`_
