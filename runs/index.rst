@@ -199,3 +199,13 @@ figures only show where hold buffers will go.
      - 0 router violations, deck passed
      - 5,559
      - `Second whole rebuild and sign-off from a clean checkout <rebuild-2.rst>`_
+   * - top-5
+     - fpt_top
+     - GDS, whole sign-off (SIGNOFF OPEN: power, ir, record)
+     - +44.4 at sign-off
+     - 0
+     - +10.0 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 5,616
+     - `Top: long wires split after global routing <top-5.rst>`_

@@ -13,3 +13,17 @@ fpt_channel,setup_slack_ns,0.053247
 fpt_channel,synth_cells,26034
 fpt_channel,timed_endpoints,17540
 fpt_channel,wire_length_um,150770
+fpt_top,bench_pulse_cycles,256
+fpt_top,bench_report_latency_cycles,186
+fpt_top,cell_area_um2,5616.32
+fpt_top,core_area_um2,111957
+fpt_top,die_area_um2,113775
+fpt_top,excepted_endpoints,2458
+fpt_top,exceptions,16
+fpt_top,hold_slack_ns,0.009966
+fpt_top,max_delays_ns,13.3888
+fpt_top,period_ns,0.8888
+fpt_top,setup_slack_ns,0.044435
+fpt_top,synth_cells,23238
+fpt_top,timed_endpoints,39810
+fpt_top,wire_length_um,284384

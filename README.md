@@ -8,43 +8,45 @@ the leading edge to 1/64 bin with an early-late loop. Each channel sends one rep
 OpenROAD-flow-scripts as eight hardened receive-channel partitions (`fpt_channel`, six 128x64 register
 files each) under a top level (`fpt_top`).
 
-![Routed top, run top-4](runs/images/fpt_top_top4.png)
+![Routed top, run top-5](runs/images/fpt_top_top5.png)
 
-The design is **not signed off**. `make signoff` ran once from a clean checkout (run `rebuild-1`,
-commit `22f428d`): the partition failed only `electrical` (one net of 81 loads, 9.5 ps over the slew
-limit at FF), and a fanout limit in the flow's constraints removed it (run `route-3`: SIGNOFF PASS,
-recorded). The top, rebuilt there on that run's partition, passed every check but slack (hold -1.2 ps
-at FF on one endpoint), clocks (75.5 ps on seven settings registers), power, IR drop and record. Runs
-`top-3` and `top-4` (from run top-2's clock tree, on run route-2's partition) add hold repair after
-global routing and a clock leaf for far registers. Run `top-4` passes slack and clocks at sign-off
-(hold +3.1 ps at FF, clock slew 39.9 ps at TT), with routing, lvs and electrical; the other checks
-were not run on it. Power and IR drop at the top stay open on a locked power limit that names a
-macro the top does not hold. Every miss stands in `signoff/pending`. The RTL is frozen at commit `fa7e99a`.
+The design is **not signed off**. `make signoff` ran from a clean checkout of commit `7178e7f`
+(run `rebuild-2`, 2 h 17 min): the partition signs off (SIGNOFF PASS, recorded in
+`runs/signoff.csv`), and the top passed every check but electrical (one pin 8.4 ps over the slew
+limit at SS), power, IR drop and record. The repair after global routing at the top now splits
+wires over 100 um (commit `9331125`). Run `top-5`, from run rebuild-2's clock-tree database with
+that change, gives SIGNOFF OPEN at the top: 26 checks pass (setup +44.4 ps at SS, hold +10.0 ps at
+FF, clock slew 41.0 ps at TT, drc and lvs among them), and what stays open is power and IR drop, on
+a locked power limit that names a macro the top does not hold. Its figures are recorded in
+`runs/signoff.csv` from that run (`signoff run --record`). Every open item stands in
+`signoff/pending`. The RTL is frozen at commit `fa7e99a`.
 
 ## Targets and results
 
-Figures from runs `route-3`, `rebuild-1`, `top-4`, `top-2`, `route-2`, `place-2` and `bench-1` in
-[runs](runs/index.rst) (top-3 and top-4 in `runs/top-3.rst`), on the commits that added them. Figures through a register file rest on its typical-only view and are estimates.
+Figures from runs `rebuild-2`, `top-5`, `top-2`, `place-2` and `bench-1` in
+[runs](runs/index.rst), on the commits that added them. Figures through a register file rest on its
+typical-only view and are estimates.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| clk_core | 1.125 GHz (888.8 ps), setup uncertainty 27 ps, hold 8 ps | partition at sign-off: +53.2 ps setup (SS), +10.0 ps hold (FF); top at sign-off: +71.5 ps (SS) | route-3, top-4 |
-| hclk | 400 MHz, AHB-Lite delays 1.25 ns | setup met at sign-off | top-2 |
-| Hold | no violation at any corner | partition +10.0 ps (FF); top +3.1 ps (FF) at sign-off (run rebuild-1, commit `22f428d`: -1.2 ps on one endpoint) | route-3, top-4, rebuild-1 |
-| Flat timing | no violation across the hierarchy | passes: setup +72.7 ps (SS func), hold +3.1 ps (FF func), shift met (run rebuild-1: hold -0.5 ps at FF) | top-4, rebuild-1 |
-| Clock slew | 60 ps at the clock pins (sign-off, TT) | partition 18.2 ps; top 39.9 ps | route-3, top-4 |
-| Throughput | 256 cycles per 512-bin pulse | 256 | bench-1 |
-| Report latency | at most 300 cycles | 186 in the workload run, 187 worst over all runs | bench-1 |
-| Partition outline | rectangle at 52% starting utilization | 81.216 x 120.96 um core, 52.0% | place-2 |
+| clk_core | 1.125 GHz (888.8 ps), setup uncertainty 27 ps, hold 8 ps | partition at sign-off: +53.2 ps setup (SS), +10.0 ps hold (FF); top at sign-off: +44.4 ps (SS) | rebuild-2, top-5 |
+| hclk | 400 MHz, AHB-Lite delays 1.25 ns | setup met at sign-off | top-5 |
+| Hold | no violation at any corner | partition +10.0 ps (FF); top +10.0 ps (FF) at sign-off | rebuild-2, top-5 |
+| Flat timing | no violation across the hierarchy | passes: setup +44.5 ps (SS func), +221.4 ps (SS shift), hold +10.0 ps (FF), no unconstrained endpoint | top-5 |
+| Clock slew | 60 ps at the clock pins (sign-off, TT) | partition 18.2 ps; top 41.0 ps | rebuild-2, top-5 |
+| Signal slew | Liberty's 320 ps (sign-off, every corner) | partition passes; top 301.9 ps worst at SS (run rebuild-2: 328.4 ps on one pin) | rebuild-2, top-5 |
+| Throughput | 256 cycles per 512-bin pulse | 256 | bench-1, rebuild-2 |
+| Report latency | at most 300 cycles | 186 in the workload run, 187 worst over all runs | bench-1, rebuild-2 |
+| Partition outline | rectangle at 52% starting utilization | 81.216 x 120.96 um core, 52.0% | place-2, rebuild-2 |
 | Channels between partitions | at most 12 um | 10.152 um | place-2 |
-| Layers | partitions M1-M6, top to M7, M8-M9 power | partition within M2 to M6; top within M2 to M7 (sign-off routing check) | route-3, top-4 |
-| DRC | no marker beyond a stock block's rules | partition and top pass sign-off's deck (sampled windows); run top-4 not run through the deck | route-3, rebuild-1 |
-| SLVT share | at most 28% of cells | 13.8% (partition, routed); top 9.5% (routed) | rebuild-1, top-4 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.258% (VSS), 0.252% (VDD); top not run (a locked power limit names the register file, which the top does not hold); sum not run | route-3, rebuild-1 |
-| Cells | about 26,000 per partition, 12,000 at the top | 27,282 placed in the partition (with buffers, run route-2); top 31,371 routed | route-2, top-4 |
-| Coverage | 90% lines and branches | 99.6% / 99.1% (partition), 99.7% / 99.4% (top) | bench-1 |
-| Mutants | 85% of all, 70% in control | 29/30 and 18/20 (partition), 28/30 and 18/20 (top) | bench-1 |
-| Scan | every chain shifts on the final netlists | all four partition chains and all ten top chains (688 to 5,243 flops, through the partitions) pass on the routed netlists | rebuild-1 |
+| Layers | partitions M1-M6, top to M7, M8-M9 power | partition within M2 to M6; top within M2 to M7 (sign-off routing check) | rebuild-2, top-5 |
+| DRC | no marker beyond a stock block's rules | partition and top pass sign-off's deck (sampled windows) | rebuild-2, top-5 |
+| SLVT share | at most 28% of cells | 13.7% (partition, routed); top 9.4% (routed) | rebuild-2, top-5 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.258% (VSS), 0.252% (VDD); top not run (a locked power limit names the register file, which the top does not hold); sum not run | rebuild-2 |
+| Cells | about 26,000 per partition, 12,000 at the top | 27,320 placed in the partition; top 31,523 routed | rebuild-2, top-5 |
+| Coverage | 90% lines and branches | 99.6% / 99.1% (partition), 99.7% / 99.4% (top) | bench-1, rebuild-2, top-5 |
+| Mutants | 85% of all, 70% in control | 29/30 and 18/20 (partition), 28/30 and 18/20 (top) | bench-1, rebuild-2, top-5 |
+| Scan | every chain shifts on the final netlists | all four partition chains and all ten top chains (688 to 5,241 flops, through the partitions) pass on the routed netlists | rebuild-2, top-5 |
 
 ## Test
 
@@ -67,7 +69,8 @@ session, then the top), writes the hand-off views to `build/handoff/` (GDS, LEF,
 and BC, netlist, SPEF and the SDC of each mode), runs `signoff run` on both levels and then our own
 checks: floorplan and partition row, SLVT share on the routed levels, mask registers, the scan flush
 through every chain, flat timing, the summed static drop, and the four-state run, each also on its bad
-input. It took 4 h 14 min on 8 threads in run `rebuild-1`, with other runs on the machine. Results go to `build/`, which may be a link to a cache
+input. It took 2 h 17 min on 8 threads in run `rebuild-2` (4 h 14 min in run `rebuild-1`, with other runs
+on the machine). Results go to `build/`, which may be a link to a cache
 folder.
 
 ## Own checks
@@ -113,25 +116,19 @@ from a report, a review finding or a failing test, and the revised design (ECO) 
 
 ## Open items
 
-- A whole `make signoff` from a clean checkout of the current commit: run `rebuild-1` was made on
-  commit `22f428d`, before the partition's fanout limit, the top's clock leaves and the hold repairs
-  after global routing and on the routed database. The top has not yet been built on run route-3's
-  partition.
-- Run `top-4` was checked by `signoff run --only slack,clocks,electrical,routing,lvs` and by flat
-  timing; drc, equiv, gatesim, mutants and the rest wait for the next whole run. Its hold at FF is +3.1 ps.
-- `hold_vt.tcl` (hold by threshold voltage on the routed database) is not called by the flow: run
-  from the final report's hook, its extraction dropped the router's patches.
 - Top power and IR drop: the locked limits give `fakeregfile_128x64` a macro power of 4 mW, but at
   the top the register files sit inside the hardened partitions, so sign-off's workload run stops
-  before it measures anything. This limit misstates the top level and stays listed; the summed
-  static drop waits on it.
-- `record` for the top.
-- Flat timing passes on run `top-4` with run route-2's partition (hold +3.1 ps at FF) and failed in
-  run `rebuild-1` (-0.5 ps). The shift sessions count 10,867 unconstrained endpoints, which the
-  script prints but does not judge.
+  before it measures anything ("fakeregfile_128x64 must be a macro of the layout, with a power above
+  zero", runs top-2, rebuild-1, rebuild-2 and top-5). This limit misstates the top level and stays
+  listed; the summed static drop waits on it, and so does its bad input, which needs the top's VDD
+  figure to raise.
+- Run `top-5` started from run rebuild-2's clock-tree database: no whole `make signoff` has yet run
+  on commit `9331125` or later.
+- `hold_vt.tcl` (hold by threshold voltage on the routed database) is not called by the flow: run
+  from the final report's hook, its extraction dropped the router's patches.
 - The top synthesizes to 23,238 cells against the size check's bar of 24,000 (1.5 times the
   specification's 16,000); the collector's input buffers (eight of 8 words) hold most of its flops.
-- The partition's hold at FF is +10.0 ps (run route-3).
+- Hold margins at FF are +10.0 ps in the partition and at the top (runs rebuild-2 and top-5).
 - The revised (ECO) design and its sign-off.
 - Seven mutants survive at the two levels; `runs/bench-mutants-1.rst` gives the reasoning why none can
   change an output.
