@@ -209,3 +209,23 @@ figures only show where hold buffers will go.
      - 0 router violations, deck passed
      - 5,616
      - `Top: long wires split after global routing <top-5.rst>`_
+   * - rebuild-3
+     - fpt_channel
+     - GDS, SIGNOFF PASS (make signoff)
+     - +53.2 at sign-off
+     - 0
+     - +10.0 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 3,734
+     - `Third whole rebuild and sign-off from a clean checkout <rebuild-3.rst>`_
+   * - rebuild-3
+     - fpt_top
+     - GDS, whole sign-off (make signoff; SIGNOFF OPEN: power, ir, record)
+     - +44.4 at sign-off
+     - 0
+     - +10.0 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 5,616
+     - `Third whole rebuild and sign-off from a clean checkout <rebuild-3.rst>`_

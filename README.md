@@ -17,13 +17,16 @@ limit at SS), power, IR drop and record. The repair after global routing at the 
 wires over 100 um (commit `9331125`). Run `top-5`, from run rebuild-2's clock-tree database with
 that change, gives SIGNOFF OPEN at the top: 26 checks pass (setup +44.4 ps at SS, hold +10.0 ps at
 FF, clock slew 41.0 ps at TT, drc and lvs among them), and what stays open is power and IR drop, on
-a locked power limit that names a macro the top does not hold. Its figures are recorded in
-`runs/signoff.csv` from that run (`signoff run --record`). Every open item stands in
+a locked power limit that names a macro the top does not hold. A whole `make signoff` of commit
+`9331125` (run `rebuild-3`, 2 h 59 min with other runs on the machine) gave the netlists,
+views and parasitics of runs rebuild-2 (partition) and top-5 (top), SIGNOFF PASS for the partition
+and SIGNOFF OPEN for the top.
+The top's figures are recorded in `runs/signoff.csv` from run top-5 (`signoff run --record`). Every open item stands in
 `signoff/pending`. The RTL is frozen at commit `fa7e99a`.
 
 ## Targets and results
 
-Figures from runs `rebuild-2`, `top-5`, `top-2`, `place-2` and `bench-1` in
+Figures from runs `rebuild-2`, `top-5` (equal in run `rebuild-3`), `top-2`, `place-2` and `bench-1` in
 [runs](runs/index.rst), on the commits that added them. Figures through a register file rest on its
 typical-only view and are estimates.
 
@@ -69,8 +72,8 @@ session, then the top), writes the hand-off views to `build/handoff/` (GDS, LEF,
 and BC, netlist, SPEF and the SDC of each mode), runs `signoff run` on both levels and then our own
 checks: floorplan and partition row, SLVT share on the routed levels, mask registers, the scan flush
 through every chain, flat timing, the summed static drop, and the four-state run, each also on its bad
-input. It took 2 h 17 min on 8 threads in run `rebuild-2` (4 h 14 min in run `rebuild-1`, with other runs
-on the machine). Results go to `build/`, which may be a link to a cache
+input. It took 2 h 17 min on 8 threads in run `rebuild-2`, and 2 h 59 min in run `rebuild-3` with other
+runs on the machine. Results go to `build/`, which may be a link to a cache
 folder.
 
 ## Own checks
@@ -122,8 +125,6 @@ from a report, a review finding or a failing test, and the revised design (ECO) 
   zero", runs top-2, rebuild-1, rebuild-2 and top-5). This limit misstates the top level and stays
   listed; the summed static drop waits on it, and so does its bad input, which needs the top's VDD
   figure to raise.
-- Run `top-5` started from run rebuild-2's clock-tree database: no whole `make signoff` has yet run
-  on commit `9331125` or later.
 - `hold_vt.tcl` (hold by threshold voltage on the routed database) is not called by the flow: run
   from the final report's hook, its extraction dropped the router's patches.
 - The top synthesizes to 23,238 cells against the size check's bar of 24,000 (1.5 times the
