@@ -23,6 +23,7 @@ fpt_top,exceptions,16
 fpt_top,hold_slack_ns,0.009966
 fpt_top,max_delays_ns,13.3888
 fpt_top,period_ns,0.8888
+fpt_top,power_mw,379.47
 fpt_top,setup_slack_ns,0.044435
 fpt_top,synth_cells,23238
 fpt_top,timed_endpoints,39810

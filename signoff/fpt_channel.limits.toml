@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.075]
+
+# Outline at RTL freeze: a rectangle at 52% starting utilization, 82.296 x 123.12 um.
+[[goal]]
+figure = "die_area_um2"
+max = 10133

@@ -3,19 +3,18 @@
 kind = "block"
 kit = "asap7"
 
-# The size check allows 1.5 times this, which is twice the estimate of 12,000 cells.
-cells = 16000
+# Planned size from the trial synthesis (23,238 cells), which replaces the first estimate of
+# 12,000: the collector's eight input buffers hold most of the top's flops.
+cells = 23500
 
 [limits]
 # The 3% static drop per rail is shared between the levels: 2.5% here, 0.5% in each partition.
+# The register files sit inside the partitions, whose own runs carry 4 mW for each of them.
 ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
-
-[power]
-macro_mw.fakeregfile_128x64 = 4.0
 
 # Functional mode
 [[timing.clock]]
@@ -71,3 +70,9 @@ max = 256
 [[goal]]
 figure = "bench_max_report_latency_cycles"
 max = 300
+
+# Outline at RTL freeze: eight partitions in one row with channels of at most 12 um, above
+# the spine, 768.96 x 147.96 um.
+[[goal]]
+figure = "die_area_um2"
+max = 113776
