@@ -229,3 +229,13 @@ figures only show where hold buffers will go.
      - 0 router violations, deck passed
      - 5,616
      - `Third whole rebuild and sign-off from a clean checkout <rebuild-3.rst>`_
+   * - bench-clamps-1
+     - both
+     - bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench run for the tracker's clamps <bench-clamps-1.rst>`_

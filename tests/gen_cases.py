@@ -14,7 +14,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from fpt_model import FptModel, pack_report, pulse_count, window_bins  # noqa: E402
+from fpt_model import TAU_LIMIT, FptModel, pack_report, pulse_count, window_bins  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 MASK32 = 0xFFFF_FFFF
@@ -1143,6 +1143,119 @@ def tracker(case):
     relocks = sum(1 for report in case.reports if report.restarted and report.state == "detect" and report.frame > 3)
     if not (seen["held"] and seen["locked"] and relocks):
         raise RuntimeError(f"tracker case misses a path: {seen}, restarts after lock {relocks}")
+
+    tracker_range(case)
+
+
+def tracker_range(case, frames=96):
+    r = case.random
+    bins = 512
+    case.note("the loop pushed across all 512 bins at its largest velocity, into both ends of tau")
+    case.program(window_code=bins // 16 - 1, pulses_code=0, channels=0xFF, profile=0x96,
+                 configs=[(15, 0x0C)] * 8)
+    channels = case.model.channels
+    start = [0, bins - 1, 0, bins - 1, 0, 480, 0, 0]
+    direction = [1, -1, 1, -1, 1, 1, 1, 1]
+    wanted = [None] * 8
+
+    def needed(c):
+        early = (channels[c].tau_fine >> 4) - 32
+        return early >> 6, early & 63
+
+    def spike(position, amplitude=200):
+        return Echo(position=64 * position, amplitude=amplitude, width_log2=0)
+
+    def outcome(c, echo):
+        trial = copy.deepcopy(channels[c])
+        settings = copy.copy(case.model.settings[c])
+        sums = echo.samples(c, 0, 1, bins).sum(axis=0)
+        report = trial.run_frame(None, case.model.window_code, 0, settings=settings, sums=sums)
+        return trial.tau_fine, report
+
+    # An error of the clamp value below the reported bits of tau only shows when it carries into them.
+    # After a clamp, channels 4 and 5 therefore look for a pair of bins that brings tau to 15 (above
+    # 0) or 0 (below the top) modulo 16.
+    def carry(c, early):
+        for first in range(40, 260, 30):
+            for second in range(40, 260, 30):
+                echo = spike(max(0, early), first)
+                echo.step_start, echo.step_end, echo.step = early + 2, early + 3, second
+                tau, report = outcome(c, echo)
+                if report.restarted or report.held or tau in (0, TAU_LIMIT):
+                    continue
+                if tau % 16 == wanted[c]:
+                    wanted[c] = None
+                    return echo
+        return None
+
+    # One bin at iE gives q = -1024 and one at iE + 2 gives q = 1024, the largest steps of the loop
+    def push(c, f):
+        if f < 2:
+            return Echo()
+        if not channels[c].loop_valid:
+            return spike(start[c])
+        early, fraction = needed(c)
+
+        # turns at the ends and in mid-range
+        if channels[c].tau_fine == TAU_LIMIT:
+            direction[c] = -1
+        elif channels[c].tau_fine == 0:
+            direction[c] = 1
+        elif c == 6 and f % 30 == 0:
+            direction[c] = -direction[c]
+
+        if c in (4, 5) and channels[c].tau_fine in (0, TAU_LIMIT):
+            wanted[c] = 15 if channels[c].tau_fine == 0 else 0
+        elif wanted[c] is not None:
+            echo = carry(c, early)
+            if echo is not None:
+                return echo
+
+        if c == 4:
+            place = min(bins - 1, max(0, early + r.randrange(-1, 4)))
+            return spike(place, r.randrange(40, 250))
+        if direction[c] < 0:
+            if c == 3:
+                return Echo(step_start=max(0, early - 4), step_end=max(1, early + 2), step=100)
+            return spike(max(0, early))
+        late = min(bins - 1, early + 2 if fraction else early + 1)
+        if c == 2:
+            return Echo(step_start=min(bins - 1, early + 1), step_end=bins, step=100)
+        if c == 7:
+            echo = spike(late, 150)
+            echo.step_start, echo.step_end, echo.step = late - 1, late, 60
+            return echo
+        return spike(late)
+
+    low_clamps = 0
+    high_clamps = 0
+    lowest = 0
+    highest = 0
+    for f in range(frames):
+        before = [(channel.tau_fine, channel.velocity) for channel in channels]
+        frame = case.frame([push(c, f) for c in range(8)])
+        for report in frame.reports:
+            if not report.detected or report.held:
+                continue
+            tau, velocity = before[report.channel]
+            if report.restarted:
+                tau, velocity = report.crossing << 10, 0
+            after = channels[report.channel].velocity
+
+            # q >>> 1 lies between 4 (q >>> 3) and 4 (q >>> 3) + 3
+            step = after - velocity
+            if tau + 4 * step + 3 + after < 0:
+                low_clamps += 1
+            if tau + 4 * step + after > TAU_LIMIT:
+                high_clamps += 1
+            lowest = min(lowest, after)
+            highest = max(highest, after)
+    case.drain()
+    case.counters()
+
+    if not (low_clamps and high_clamps and lowest <= -10000 and highest >= 10000):
+        raise RuntimeError(f"tracker range misses a clamp: tau below 0 {low_clamps} times, above the range "
+                           f"{high_clamps} times, velocity {lowest} to {highest}")
 
 
 def clutter(case):
