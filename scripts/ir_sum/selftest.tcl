@@ -1,4 +1,5 @@
-# The drop sum must fail on a copy of the top's report whose VDD drop is raised to 3%.
+# The drop sum must fail on a copy of the top's report whose VDD drop is raised just far enough
+# that the two levels add up to 0.01% over the limit.
 # Usage: tclsh scripts/ir_sum/selftest.tcl PARTITION_REPORT TOP_REPORT WORK_FOLDER
 package require json
 
@@ -19,10 +20,34 @@ if {[dict exists $report checks ir items]} {
     }
   }
 }
-if {![regsub {^[0-9.eE+-]+ %} $old {3.00000 %} new]} {
+if {![regexp {^([0-9.eE+-]+) %} $old -> top_drop] || ![string is double -strict $top_drop]} {
   puts "selftest: $top has no VDD drop to raise"
   exit 1
 }
+
+# Partition's VDD drop
+set channel [open $partition]
+set partition_report [json::json2dict [read $channel]]
+close $channel
+set partition_drop ""
+if {[dict exists $partition_report checks ir items]} {
+  foreach item [dict get $partition_report checks ir items] {
+    if {[dict get $item name] eq "drop/VDD"} {
+      regexp {^([0-9.eE+-]+) %} [dict get $item text] -> partition_drop
+    }
+  }
+}
+if {![string is double -strict $partition_drop] || $partition_drop eq ""} {
+  puts "selftest: $partition has no VDD drop"
+  exit 1
+}
+set raised_drop [format %.5f [expr {3.0 - $partition_drop + 0.01}]]
+if {$raised_drop <= $top_drop} {
+  puts "selftest: the top's VDD drop of $top_drop % is already over the limit"
+  exit 1
+}
+puts "selftest: top VDD drop $top_drop % raised to $raised_drop %, partition $partition_drop %"
+regsub {^[0-9.eE+-]+ %} $old "$raised_drop %" new
 set raised [string map [list $old $new] $text]
 if {$raised eq $text} {
   puts "selftest: the VDD drop of $top could not be replaced"
