@@ -5,7 +5,8 @@ Cerussite-FPT design review
 The plan was reviewed before any design work, from the customer's requirements and the plan
 alone. Each finding below is a concrete case that fails, worked step by step through the plan, and
 the plan was then fixed. DR-1 to DR-14 come from that review, DR-15 to DR-20 from a second review of
-the plan, and DR-21 and DR-22 came up while the RTL was written. The bench runs in the last column
+the plan, and DR-21 and DR-22 came up while the RTL was written. DR-23 to DR-25 come from a review
+of the ECO plan, before its script was written. The bench runs in the last column
 are runs of the top-level testbench, named as in its case generator.
 
 .. list-table::
@@ -167,6 +168,29 @@ are runs of the top-level testbench, named as in its case generator.
      - None. Each channel still latches one whole set, and for a frame that starts within the
        transfer time of a write either set is correct in each channel.
      - bench run settings (profile writes stepped across frame starts, every split pattern seen)
+   * - DR-23
+     - serious
+     - The ECO compared the base and patched netlists register by register in structure. Synthesis
+       runs ABC on each module, so the patched clutter stage is mapped anew, and 584 of its 1,016
+       register cones differ in structure although only four change in function. The mask
+       registers are also renamed by synthesis, so a lookup by full name finds nothing.
+     - Changed registers are found by function, with registers as cut points and matched by name
+       without their cell suffix. Only their cones are copied into the routed database, which
+       gives one AND2 for each mask register.
+     - ECO stage (stops unless exactly the four mask registers change), sign-off equiv, rtl and
+       frozen of the revision
+   * - DR-24
+     - serious
+     - The background is not visible at the ports, so the worked frames 0 to 2 give equal reports in
+       both revisions. The held values first show in frame 3 (peak 0x37 against 0x33).
+     - Every ECO case runs at least one more DETECT frame with the profile on after each masked
+       dump, and the revised bench must fail on the base RTL.
+     - revised bench on the base RTL (fails), mutants of the revision
+   * - DR-25
+     - minor
+     - The revision's flow variant and the sign-off variant named different result folders.
+     - Both use the flow variant base-eco.
+     - sign-off lock and design of the revision
 
 The review also noted that event counters kept in hclk would miss events from
 frames that overrun every 8 cycles, so the counters count in clk_core and reach

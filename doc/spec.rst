@@ -262,6 +262,12 @@ the window value of bin x.
    tau_fine = clamp(tau_fine + (q >>> 1) + velocity, 0, 2^19 - 1), where >>> is
    the arithmetic shift (floor).
 
+The velocity clamp is kept as a guard, but the ports cannot reach it. At tau = 0 the
+discriminator cannot be negative and at the top of the range it cannot be positive, so a
+velocity near the clamp would have to move tau much further than its range of 2^19. The
+velocity stays within about +/-12,300, and the tracker run of the testbench takes it to
++/-11,104 while it holds tau at both of its clamps.
+
 The discriminator q is positive when the late point sees more energy than the
 early one, that is when the edge lies later than tau, so tau always moves toward
 the edge. The reported tau is tau_fine >> 4 (9 integer and 6 fraction bits). The
@@ -745,8 +751,8 @@ A partition uses M1 and M2 rails, M5 and M6 straps, extra M5 straps over the
 macros' M4 pins, and supply pins (VDD, VSS) on M6. The top repeats that grid
 around the partitions and adds M7 straps and an M8 and M9 mesh over the whole
 die. The M7
-straps reach the partitions' M6 pins with vias. The supply is modelled by bumps
-at most 40 um apart on each rail, feeding the straps under each bump.
+straps reach the partitions' M6 pins with vias. The supply is modelled as the M9
+supply pins, one strap of each rail every 20 um, each fed along its whole length.
 
 .. list-table::
    :header-rows: 1
@@ -767,21 +773,28 @@ at most 40 um apart on each rail, feeding the straps under each bump.
    * - M7
      -
      - 0.544 um straps at 10.8 um
-   * - M8, M9
+   * - M8
      -
-     - 1.6 um straps at 20 um, supply pins on M9
+     - 1.6 um straps at 10 um
+   * - M9
+     -
+     - 1.6 um straps at 20 um, supply pins
 
 The vias from M6 to M7 and from M8 to M9 use cut pitches of 0.078 um and
 0.114 um, because the stock pitches break the V6 and V8 spacing rules of the
 deck.
 
-The static drop of 3% per rail is shared between the levels, 0.5% (3.2 mV at
-0.63 V) inside a partition and 2.5% (15.8 mV) in the top, because their drops
-add. The SRAMs alone draw 6 x 4 mW = 24 mW, or 38 mA, in each partition, about
-2.4 W/mm2 over its 10,132 um2 of die, and 305 mA for all eight. The M8 and M9
-straps are sized for that density, with the logic's share taken from the
-workload run's activity. IR drop has not been run at either level yet, so the
-strap widths and pitches above still have to be confirmed by that run.
+The static drop of 3% per rail is shared between the levels, 0.5% (3.5 mV at
+0.7 V) inside a partition and 2.5% (17.5 mV) in the top, because their drops
+add. The SRAMs alone draw 6 x 4 mW = 24 mW in each partition, about
+2.4 W/mm2 over its 10,132 um2 of die. With the logic, the workload run gives
+45.6 mW for a partition (65 mA) and 379 mW for the whole design.
+
+The top's drop is analysed with the M9 supply pins as ideal sources. Most of it
+lies in the M8 runs that carry each partition's current from the M9 straps to
+the M7 straps over it. With M8 at a 20 um pitch, VDD dropped 2.65% at the top,
+and halving the pitch brings it to about 2.0%. Halving the M9 pitch as well
+gives only another 0.15%, so M9 stays at 20 um.
 
 Clock tree
 ----------
@@ -1165,8 +1178,16 @@ register at D5 becomes the inverted crossing flag of its bin, with no new flop. 
 netlist keeps these registers with their fanout, and it is checked for them
 before the ECO starts. The ECO is a patch to the RTL and a script on the routed partition
 database, with the clock tree, macros, top and partition pins frozen and at most
-200 cells added or moved per partition. Spare gates are placed among the clutter
-logic between the background macros after global placement.
+200 cells added or moved per partition.
+
+The partition holds no spare gates. The patched RTL is synthesised with the base
+settings, the D-input cones of its registers are compared with those of the base
+netlist by register name, and the gates of each changed cone are added to the routed
+database as new cells. They are placed in the free rows next to their loads while every
+other cell stays locked, and only the nets whose pins changed are routed again. The
+change needs one 2-input gate for each mask register (the crossing flop's inverted
+output and the clutter stage's reset), and the partition's rows have ample room for
+them, so spares would only add leakage and work for the scan and hold repair.
 
 In the worked frames above, the revised design keeps bg[8] = 704, bg[9] = 688 and
 bg[10] = 832 after frame 2, where the base design writes 904, 813 and 856.

@@ -1,10 +1,11 @@
-include = "signoff/fpt_channel.limits.toml"
-design = "designs/fpt_channel.json"
+include = ["signoff/fpt_channel.limits.toml", "signoff/revisions/fpt_channel$rev.toml"]
+name = "fpt_channel$rev"
+design = "designs/fpt_channel$rev.json"
 
 [files]
-synth = "build/flow/results/asap7/fpt_channel/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/fpt_channel/base/6_final.odb"
-gds = "build/flow/results/asap7/fpt_channel/base/6_final.gds"
+synth = "build/flow/results/asap7/fpt_channel/base$rev/1_2_yosys.v"
+odb = "build/flow/results/asap7/fpt_channel/base$rev/6_final.odb"
+gds = "build/flow/results/asap7/fpt_channel/base$rev/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -39,3 +40,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan cells after floorplan and stitched after global placement"
+
+# Revision: empty for the base design, "-eco" for the revised one (-D rev=-eco)
+[vars]
+rev = ""

@@ -1,11 +1,12 @@
-include = "signoff/fpt_top.limits.toml"
-design = "designs/fpt_top.json"
+include = ["signoff/fpt_top.limits.toml", "signoff/revisions/fpt_top$rev.toml"]
+name = "fpt_top$rev"
+design = "designs/fpt_top$rev.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/fpt_top/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/fpt_top/base/6_final.odb"
-gds = "build/flow/results/asap7/fpt_top/base/6_final.gds"
+synth = "build/flow/results/asap7/fpt_top/base$rev/1_2_yosys.v"
+odb = "build/flow/results/asap7/fpt_top/base$rev/6_final.odb"
+gds = "build/flow/results/asap7/fpt_top/base$rev/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -13,9 +14,10 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fpt_channel"
-lef = "build/flow/results/asap7/fpt_channel/base/fpt_channel.lef"
-gds = "build/flow/results/asap7/fpt_channel/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/fpt_channel/base/fpt_channel_WC.lib", typical = "build/flow/results/asap7/fpt_channel/base/fpt_channel_TC.lib", fast = "build/flow/results/asap7/fpt_channel/base/fpt_channel_BC.lib" }
+lef = "build/flow/results/asap7/fpt_channel/base$rev/fpt_channel.lef"
+gds = "build/flow/results/asap7/fpt_channel/base$rev/6_final.gds"
+report = "build/signoff/fpt_channel$rev/report.json"
+lib = { slow = "build/flow/results/asap7/fpt_channel/base$rev/fpt_channel_WC.lib", typical = "build/flow/results/asap7/fpt_channel/base$rev/fpt_channel_TC.lib", fast = "build/flow/results/asap7/fpt_channel/base$rev/fpt_channel_BC.lib" }
 
 [[mode]]
 name = "func"
@@ -119,3 +121,7 @@ reason = "status_hold loads from the counters, locked flags and timebase state i
 hold = { "u_channel*/scan_in*" = 0 }
 stage = "layout"
 reason = "the partitions' scan inputs are tied low in the RTL and driven by the top's chains once they are stitched after global placement. A partition reads them only while scan_en is high, as its own equivalence check shows, so the functional comparison takes them at the RTL's 0"
+
+# Revision: empty for the base design, "-eco" for the revised one (-D rev=-eco)
+[vars]
+rev = ""

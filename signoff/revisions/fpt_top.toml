@@ -1,0 +1,1 @@
+# Base revision: nothing beyond the level's configuration
