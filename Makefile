@@ -15,7 +15,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
 	FLOW_DIR=$(FLOW_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: all check check-flow check-function check-model check-channel-function check-top-function check-fourstate \
+.PHONY: all check check-flow check-function check-model check-channel-function check-top-function check-eco-function \
+	check-fourstate \
 	check-channel check-top channel-masks channel-masks-bad channel-vt channel-vt-bad top-vt \
 	channel-synth channel-floorplan channel-place channel-size channel-check channel-check-bad \
 	channel-timing channel-image channel-early channel-abstract channel-route \
@@ -37,7 +38,7 @@ check-flow:
 	$(MAKE) -j1 check-top
 
 check-function:
-	$(MAKE) -j1 check-model check-channel-function check-top-function check-fourstate
+	$(MAKE) -j1 check-model check-channel-function check-top-function check-eco-function check-fourstate
 
 check-model:
 	python3 -m pytest -q model
@@ -47,6 +48,11 @@ check-channel-function:
 
 check-top-function:
 	signoff run signoff/fpt_top.toml --only lock,design,bench,coverage,mutants --out build/ci/fpt_top
+
+# The revised design's bench at both levels
+check-eco-function: eco-sources
+	signoff run signoff/fpt_channel.toml -D rev=-eco --only lock,design,bench --out build/ci/fpt_channel-eco
+	signoff run signoff/fpt_top.toml -D rev=-eco --only lock,design,bench --out build/ci/fpt_top-eco
 
 check-fourstate:
 	scripts/fourstate/run.sh
@@ -303,3 +309,19 @@ signoff-top:
 
 clean:
 	rm -rf $(BUILD)
+
+# Revised design sources
+# The revised RTL, bench and cases are a patched copy of the base sources, which stay frozen.
+# The base cases are removed before the revised ones are written, so that a run without one fails.
+ECO_SOURCES := build/eco/src
+
+.PHONY: eco-sources
+
+eco-sources:
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb tests model $(ECO_SOURCES)/
+	rm -rf $(ECO_SOURCES)/tests/cases $(ECO_SOURCES)/model/__pycache__
+	patch -p1 -N --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES) -i $(CURDIR)/eco/rtl.patch
+	patch -p1 -N --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES) -i $(CURDIR)/eco/bench.patch
+	python3 $(ECO_SOURCES)/tests/gen_cases.py --eco

@@ -239,3 +239,13 @@ figures only show where hold buffers will go.
      - n/a
      - n/a
      - `Bench run for the tracker's clamps <bench-clamps-1.rst>`_
+   * - bench-eco-1
+     - both, revised design
+     - bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench of the revised design <bench-eco-1.rst>`_
