@@ -249,3 +249,23 @@ figures only show where hold buffers will go.
      - n/a
      - n/a
      - `Bench of the revised design <bench-eco-1.rst>`_
+   * - rebuild-4
+     - fpt_channel
+     - GDS, whole sign-off (make signoff; SIGNOFF PASS)
+     - +53.2 at sign-off
+     - 0
+     - +10.0 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 3,734
+     - `Fourth whole rebuild: SIGNOFF PASS at both levels <rebuild-4.rst>`_
+   * - rebuild-4
+     - fpt_top
+     - GDS, whole sign-off (make signoff; SIGNOFF PASS; top-6 before it: ir open at 2.65%)
+     - +44.4 at sign-off
+     - 0
+     - +10.0 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 5,616
+     - `Fourth whole rebuild: SIGNOFF PASS at both levels <rebuild-4.rst>`_
