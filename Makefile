@@ -233,42 +233,47 @@ top-abstract:
 	    CORNERS=$$corner ABSTRACT_STAGE=6_final VIEW_SDC="$(TOP_VIEW_SDC)" || exit 1; \
 	done
 
-# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of
-# each mode
+# Hand-off views of both levels and both revisions: GDS, LEF, Liberty per corner, netlist,
+# SPEF and the SDC of each mode. The revised design's results sit in flow variant base-eco.
 HANDOFF = $(CURDIR)/build/handoff
 
 handoff:
-	for level in fpt_channel fpt_top; do \
-	  results=$(BUILD)/results/asap7/$$level/base; \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
-	  cp $$results/$$level.lef $(HANDOFF)/$$level/$$level.lef || exit 1; \
-	  for corner in WC TC BC; do cp $$results/$${level}_$$corner.lib $(HANDOFF)/$$level/ || exit 1; done; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef || exit 1; \
-	  for mode in func shift; do \
-	    cat flow/$$level/clock_$$mode.sdc flow/$$level/mode_$$mode.sdc flow/$$level/drivers.sdc \
-	      flow/$$level/ports.sdc > $(HANDOFF)/$$level/$${level}_$$mode.sdc || exit 1; \
+	for variant in base base-eco; do \
+	  for level in fpt_channel fpt_top; do \
+	    results=$(BUILD)/results/asap7/$$level/$$variant; \
+	    out=$(HANDOFF)/$${variant#base-}/$$level; \
+	    mkdir -p $$out; \
+	    cp $$results/6_final.gds $$out/$$level.gds || exit 1; \
+	    cp $$results/$$level.lef $$out/$$level.lef || exit 1; \
+	    for corner in WC TC BC; do cp $$results/$${level}_$$corner.lib $$out/ || exit 1; done; \
+	    cp $$results/6_final.v $$out/$$level.v || exit 1; \
+	    cp $$results/6_final.spef $$out/$$level.spef || exit 1; \
+	    for mode in func shift; do \
+	      cat flow/$$level/clock_$$mode.sdc flow/$$level/mode_$$mode.sdc flow/$$level/drivers.sdc \
+	        flow/$$level/ports.sdc > $$out/$${level}_$$mode.sdc || exit 1; \
+	    done; \
 	  done; \
 	done
-	ls -l $(HANDOFF)/*
+	ls -l $(HANDOFF)/*/*
 
-# Full rebuild to GDS at both levels, the sign-off command on each and our own checks. Every
-# step runs even when an earlier check fails, and the target fails at the end.
+# Full rebuild to GDS at both levels and both revisions, the sign-off command on each and our
+# own checks. Every step runs even when an earlier check fails, and the target fails at the end.
 signoff:
 	$(MAKE) channel-route
 	$(MAKE) channel-abstract CHANNEL_ABSTRACT_STAGE=6_final
 	$(MAKE) top-route CHANNEL_ABSTRACT_STAGE=6_final
 	$(MAKE) top-abstract CHANNEL_ABSTRACT_STAGE=6_final
+	$(MAKE) eco-sources
+	$(MAKE) eco
 	$(MAKE) handoff
 	$(MAKE) -k signoff-checks
 
-signoff-checks: signoff-channel signoff-top own-checks
+signoff-checks: signoff-channel signoff-top signoff-channel-eco signoff-top-eco own-checks own-checks-eco
 
 # Our own checks on the routed levels, each with its bad input
 own-checks: channel-check channel-check-bad top-check top-check-bad channel-vt-final top-vt-final \
 	channel-vt-bad channel-masks channel-masks-bad channel-scan-flush channel-scan-flush-bad top-scan-flush \
-	flat-timing flat-timing-bad ir-sum ir-sum-bad check-fourstate
+	flat-timing flat-timing-bad ir-sum ir-sum-bad check-fourstate eco-diff-bad
 
 # Scan shift through every chain of the final netlists
 channel-scan-flush:
@@ -325,3 +330,130 @@ eco-sources:
 	patch -p1 -N --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES) -i $(CURDIR)/eco/rtl.patch
 	patch -p1 -N --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES) -i $(CURDIR)/eco/bench.patch
 	python3 $(ECO_SOURCES)/tests/gen_cases.py --eco
+
+# Revised design layout
+# A layout ECO on the routed base partition, under a flow variant of its own. The top stays
+# the base top with the revised partition's GDS and views.
+ECO_VARIANT := base-eco
+ECO_THREADS := 4
+CHANNEL_ECO_RESULTS = $(BUILD)/results/asap7/fpt_channel/$(ECO_VARIANT)
+TOP_ECO_RESULTS = $(BUILD)/results/asap7/fpt_top/$(ECO_VARIANT)
+ECO_RTL_FILES = $(call design_files,fpt_channel-eco)
+
+.PHONY: eco eco-rtl channel-eco-synth channel-eco-diff eco-diff-bad channel-eco channel-eco-abstract \
+	top-eco top-eco-abstract
+
+eco:
+	$(MAKE) channel-eco-synth
+	$(MAKE) channel-eco
+	$(MAKE) channel-eco-abstract
+	$(MAKE) top-eco
+	$(MAKE) top-eco-abstract
+
+eco-rtl:
+	rm -rf $(ECO_SOURCES)/rtl
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl $(ECO_SOURCES)/rtl
+	patch -p1 -N --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES) -i $(CURDIR)/eco/rtl.patch
+
+CHANNEL_ECO_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fpt_channel/config.mk FLOW_VARIANT=$(ECO_VARIANT) \
+	RTL_FILES="$(ECO_RTL_FILES)" FLOW_SDC=$(BUILD)/fpt_channel/flow.sdc
+CHANNEL_ECO_BACKEND = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fpt_channel/backend.mk FLOW_VARIANT=$(ECO_VARIANT) \
+	RTL_FILES="$(ECO_RTL_FILES)" FLOW_SDC=$(BUILD)/fpt_channel/flow.sdc
+
+# Synthesis of the patched RTL with the base settings
+channel-eco-synth: eco-rtl $(BUILD)/fpt_channel/flow.sdc
+	$(CHANNEL_ECO_FLOW) synth
+
+# Registers whose next state changes, by function, and the patch that copies their new
+# D-input cones into the routed database. Exactly the four mask registers may change.
+NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT,$(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_*))) \
+	$(NLDM)/fakeregfile_128x64.lib
+ECO_REGISTERS = $(foreach bin,0 1 2 3,'u_clutter/background_mask[$(bin)]')
+NETLIST_DIFF = python3 flow/common/netlist_diff.py --top fpt_channel --liberty $(ECO_LIBERTY) --expect $(ECO_REGISTERS)
+ECO_PATCH = $(BUILD)/eco/patch.tcl
+
+channel-eco-diff:
+	$(NETLIST_DIFF) --base $(CHANNEL_RESULTS)/1_2_yosys.v --revised $(CHANNEL_ECO_RESULTS)/1_2_yosys.v \
+	  --work $(BUILD)/eco/diff --patch $(ECO_PATCH)
+
+# The comparison must stop on a fifth changed register (bg_wen tied to the clock in a copy of
+# the patched netlist) and on two equal netlists.
+eco-diff-bad:
+	mkdir -p $(BUILD)/damaged
+	sed -e '/\\bg_wen\$$_/,/);/s/\.D([^)]*)/.D(clk)/' $(CHANNEL_ECO_RESULTS)/1_2_yosys.v > $(BUILD)/damaged/eco_1_2_yosys.v
+	! $(NETLIST_DIFF) --base $(CHANNEL_RESULTS)/1_2_yosys.v --revised $(BUILD)/damaged/eco_1_2_yosys.v \
+	  --work $(BUILD)/damaged/eco_diff > $(BUILD)/damaged/eco_diff.log
+	cat $(BUILD)/damaged/eco_diff.log
+	grep -q '^FAIL netlist_diff: .*(extra: u_clutter/bg_wen;' $(BUILD)/damaged/eco_diff.log
+	! $(NETLIST_DIFF) --base $(CHANNEL_RESULTS)/1_2_yosys.v --revised $(CHANNEL_RESULTS)/1_2_yosys.v \
+	  --work $(BUILD)/damaged/eco_diff_same > $(BUILD)/damaged/eco_diff_same.log
+	cat $(BUILD)/damaged/eco_diff_same.log
+	grep -q '^FAIL netlist_diff: no register changes' $(BUILD)/damaged/eco_diff_same.log
+
+# The ECO stage routes with a fixed thread count, so that a rebuild gives the same wires.
+channel-eco: channel-eco-diff
+	$(CHANNEL_ECO_BACKEND) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(FLOW_DIR)/fpt_channel/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(CHANNEL_RESULTS) ECO_PATCH=$(ECO_PATCH)
+	$(CHANNEL_ECO_BACKEND) NUM_CORES=$(ECO_THREADS) do-6_report do-gds
+
+# Timing views and LEF of the revised partition, one session for each corner
+channel-eco-abstract:
+	for corner in WC TC BC; do \
+	  $(CHANNEL_ECO_BACKEND) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNERS=$$corner ABSTRACT_STAGE=6_final VIEW_SDC="$(CHANNEL_VIEW_SDC)" || exit 1; \
+	done
+
+# The revised top is the frozen base top. Only its GDS is streamed again, from the same DEF
+# with the revised partition's GDS in place of the base one.
+TOP_ECO_BACKEND = $(TOP_BACKEND) FLOW_VARIANT=$(ECO_VARIANT) CHANNEL_VIEWS=$(CHANNEL_ECO_RESULTS)
+
+top-eco:
+	mkdir -p $(TOP_ECO_RESULTS) $(BUILD)/logs/asap7/fpt_top/$(ECO_VARIANT)
+	cd $(TOP_RESULTS) && cp 1_2_yosys.v 6_1_fill.sdc 6_final.odb 6_final.def 6_final.v 6_final.spef $(TOP_ECO_RESULTS)/
+	$(TOP_ECO_BACKEND) do-gds
+
+top-eco-abstract:
+	for corner in WC TC BC; do \
+	  $(TOP_ECO_BACKEND) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNERS=$$corner ABSTRACT_STAGE=6_final VIEW_SDC="$(TOP_VIEW_SDC)" || exit 1; \
+	done
+
+.PHONY: own-checks-eco channel-eco-vt-final channel-eco-masks channel-eco-scan-flush top-eco-scan-flush \
+	flat-timing-eco ir-sum-eco fourstate-eco signoff-channel-eco signoff-top-eco
+
+# Our own checks on the revised design's netlists, as for the base design. The top's netlist and
+# database are the base ones, so only the checks that read the partition run again.
+own-checks-eco: channel-eco-vt-final channel-eco-masks channel-eco-scan-flush top-eco-scan-flush \
+	flat-timing-eco ir-sum-eco fourstate-eco
+
+channel-eco-vt-final:
+	VT_DB=$(CHANNEL_ECO_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
+
+channel-eco-masks:
+	MASK_DB=$(CHANNEL_ECO_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/check_mask_registers.tcl
+
+channel-eco-scan-flush:
+	BUILD_DIR=$(CURDIR)/build/scan_flush_eco scripts/scan_flush/run.sh fpt_channel $(CHANNEL_ECO_RESULTS)/6_final.v
+
+top-eco-scan-flush:
+	BUILD_DIR=$(CURDIR)/build/scan_flush_eco scripts/scan_flush/run.sh fpt_top $(TOP_ECO_RESULTS)/6_final.v \
+	  $(CHANNEL_ECO_RESULTS)/6_final.v
+
+flat-timing-eco:
+	FLAT_TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+	FLAT_PARTITION_NETLIST=$(CHANNEL_ECO_RESULTS)/6_final.v FLAT_PARTITION_SPEF=$(CHANNEL_ECO_RESULTS)/6_final.spef \
+	FLAT_OUT=$(CURDIR)/build/flat_eco/report scripts/flat_timing/run.sh
+
+ir-sum-eco:
+	tclsh scripts/ir_sum/ir_sum.tcl build/signoff/fpt_channel-eco/report.json build/signoff/fpt_top-eco/report.json
+
+fourstate-eco:
+	RTL_DIR=$(CURDIR)/$(ECO_SOURCES)/rtl BUILD_DIR=$(CURDIR)/build/fourstate_eco scripts/fourstate/run.sh
+
+signoff-channel-eco:
+	signoff run signoff/fpt_channel.toml -D rev=-eco
+
+signoff-top-eco:
+	signoff run signoff/fpt_top.toml -D rev=-eco

@@ -14,16 +14,32 @@ Views
 
 Each level is delivered with GDS, LEF, Liberty timing views at the slow, typical
 and fast corners, the netlist, SPEF and the SDC of each mode. ``make handoff``
-collects them in ``build/handoff/`` once both levels are routed. Each Liberty view
+collects them in ``build/handoff/base/`` and ``build/handoff/eco/`` once both
+revisions are routed, with a folder for each level. Each Liberty view
 is written in a session with that corner alone, from the clock and port
 constraints without driving cells. ``fpt_channel`` appears
 inside ``fpt_top`` only, so the chip sees one block. The SRAM macro
 (``fakeregfile_128x64``) has a typical-only timing view, so every timing figure
 that involves it is an estimate, and its views are taken with a 10% derate.
 
-Both revisions are delivered: the base design and the ECO revision, which holds
-the background under a detected target. They have identical pins, outline, clock
-tree and macros.
+Revisions
+=========
+
+Both revisions are delivered. In the base design every bin's background moves
+toward its accumulated sum in every dump. In the revised design (ECO), a bin
+whose magnitude crosses the threshold in a DETECT dump keeps its old background,
+so a target that stays in place is not learned into the clutter. LOAD and LEARN
+dumps are unmasked in both. The register map, the reports' format and every
+port are the same, and only the report values that follow a detection differ.
+
+The revised design is a layout ECO on the routed base partition. It adds one
+2-input gate in front of each of the four background mask registers and moves
+nothing else, so the partition's pins, pin order, outline, clock tree and macros
+are those of the base design, and sign-off checks that (its frozen check). The
+top level is the base top, unchanged, with the revised partition inside. Chip
+integration therefore takes from ``build/handoff/eco/`` the partition's GDS,
+netlist, SPEF and Liberty and the top's GDS and Liberty. The LEF of both levels
+and the top's netlist and SPEF are equal to the base ones.
 
 Clocks
 ======
@@ -109,14 +125,26 @@ specification*, section "Budgets", and drops are counted in CH_DROPS.
 Power
 =====
 
-The supply pins are VDD and VSS on M9. The block's M8 and M9 mesh must be fed at
-points at most 40 um apart on each rail, and its static drop from those points is
-at most 2.5% of the supply, with 0.5% more inside each partition. The analysis
-takes 4 mW for each of the 48 SRAM macros and the logic power of the workload
-run.
+The supply pins are VDD and VSS on M9, one 1.6 um strap of each rail every
+20 um. The analysis holds every M9 strap at the supply along its whole length,
+so the chip's bumps must feed each of them. From there the top's static drop is
+2.0% on VDD and 1.9% on VSS, and a partition adds 0.26% (run rebuild-4), against
+budgets of 2.5% and 0.5%. The analysis takes 4 mW for each of the 48 SRAM macros
+and the logic power of the workload run, 379 mW for the whole block at TT.
 
 Layers
 ======
 
 The partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the
 block's power mesh, so the chip must not route signals over the block on them.
+
+Closure records
+===============
+
+The run records in ``runs/`` keep the tool output behind each decision. The
+partition's congestion and placement were settled in runs place-1 and place-2,
+its clock tree, routing and hold in runs route-1 to route-3. The top's clock
+trunk, hold and long-wire repairs are in runs top-1 to top-5. Run rebuild-4 is
+the whole rebuild of the base design from a clean checkout that signs off both
+levels, with the top's power grid as delivered. The revised partition's ECO is
+recorded in runs eco-1 and eco-2.

@@ -1181,13 +1181,16 @@ database, with the clock tree, macros, top and partition pins frozen and at most
 200 cells added or moved per partition.
 
 The partition holds no spare gates. The patched RTL is synthesised with the base
-settings, the D-input cones of its registers are compared with those of the base
-netlist by register name, and the gates of each changed cone are added to the routed
-database as new cells. They are placed in the free rows next to their loads while every
-other cell stays locked, and only the nets whose pins changed are routed again. The
-change needs one 2-input gate for each mask register (the crossing flop's inverted
-output and the clutter stage's reset), and the partition's rows have ample room for
-them, so spares would only add leakage and work for the scan and hold repair.
+settings, and the next-state function of every register is compared with the base
+netlist's, with registers matched by name and taken as cut points. The comparison is
+by function because synthesis maps the changed module afresh, so that hundreds of its
+cones change in structure while their function does not. The D-input cones of the
+changed registers are then copied into the routed database as new cells. They are
+placed in the free rows next to their loads while every other cell stays locked, and
+only the nets whose pins changed lose their wires before routing. The change needs one
+2-input gate for each mask register (the crossing flop's inverted output and the
+clutter stage's reset), and the partition's rows have ample room for them, so spares
+would only add leakage and work for the scan and hold repair.
 
 In the worked frames above, the revised design keeps bg[8] = 704, bg[9] = 688 and
 bg[10] = 832 after frame 2, where the base design writes 904, 813 and 856.

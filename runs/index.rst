@@ -269,3 +269,23 @@ figures only show where hold buffers will go.
      - 0 router violations, deck passed
      - 5,616
      - `Fourth whole rebuild: SIGNOFF PASS at both levels <rebuild-4.rst>`_
+   * - eco-1
+     - fpt_channel-eco
+     - GDS, SIGNOFF PASS (layout ECO on rebuild-3's partition)
+     - +53.5 at sign-off
+     - 0
+     - +9.1 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 3,734
+     - `Layout ECO of the revised partition <eco-1.rst>`_
+   * - eco-1
+     - fpt_top-eco
+     - GDS, whole sign-off (SIGNOFF FAIL: ir on the base top's old grid, record)
+     - +44.4 at sign-off
+     - 0
+     - +10.0 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 5,616
+     - `Layout ECO of the revised partition <eco-1.rst>`_

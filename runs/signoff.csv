@@ -13,6 +13,21 @@ fpt_channel,setup_slack_ns,0.053247
 fpt_channel,synth_cells,26034
 fpt_channel,timed_endpoints,17540
 fpt_channel,wire_length_um,150770
+fpt_channel-eco,bench_pulse_cycles,256
+fpt_channel-eco,bench_report_latency_cycles,186
+fpt_channel-eco,cell_area_um2,3734.24
+fpt_channel-eco,core_area_um2,9823.89
+fpt_channel-eco,die_area_um2,10132.3
+fpt_channel-eco,eco_cells,4
+fpt_channel-eco,excepted_endpoints,0
+fpt_channel-eco,exceptions,4
+fpt_channel-eco,hold_slack_ns,0.009118
+fpt_channel-eco,period_ns,0.8888
+fpt_channel-eco,power_mw,45.5766
+fpt_channel-eco,setup_slack_ns,0.053507
+fpt_channel-eco,synth_cells,26036
+fpt_channel-eco,timed_endpoints,17540
+fpt_channel-eco,wire_length_um,150918
 fpt_top,bench_pulse_cycles,256
 fpt_top,bench_report_latency_cycles,186
 fpt_top,cell_area_um2,5616.32
@@ -20,11 +35,11 @@ fpt_top,core_area_um2,111957
 fpt_top,die_area_um2,113775
 fpt_top,excepted_endpoints,2458
 fpt_top,exceptions,16
-fpt_top,hold_slack_ns,0.009966
+fpt_top,hold_slack_ns,0.009968
 fpt_top,max_delays_ns,13.3888
 fpt_top,period_ns,0.8888
-fpt_top,power_mw,379.47
-fpt_top,setup_slack_ns,0.044435
+fpt_top,power_mw,379.471
+fpt_top,setup_slack_ns,0.044421
 fpt_top,synth_cells,23238
 fpt_top,timed_endpoints,39810
 fpt_top,wire_length_um,284384
