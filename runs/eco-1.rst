@@ -109,7 +109,7 @@ Stage times
    * - Top GDS and views (``top-eco``, ``top-eco-abstract``)
      - 3.8 min
    * - ``signoff run``, partition and top
-     - 17 min and TOP_TIME
+     - 17 min and 56 min
 
 A second pass with ``make eco``, while an 8-thread run shared the machine, took 28 min and
 gave the same DEF, netlist and views.
@@ -165,9 +165,21 @@ Equivalence proves all 4,053 registers' next states against the patched synthesi
 revised bench passes on the RTL and on both netlists, with 99.6% of lines covered and 29 of
 30 mutants caught.
 
-TOP_RESULT
+``SIGNOFF FAIL fpt_top-eco``, on ir and record. The revised top is the top of run rebuild-3,
+whose M8 straps were still 20 um apart, so its VDD drop is that run's 2.65% against 2.5%. Its
+[frozen] table keeps every kind against the base top's filled database and passes with no
+change, and its setup (+44.4 ps) and hold (+10.0 ps) equal the base top's. Its figures were not
+recorded, which fails record. Run eco-2 repeats the ECO on run rebuild-4, whose top has the
+denser M8.
 
 What failed or went unchecked
 =============================
 
-TOP_MISSES
+- fpt_top-eco fails ir on the old top grid, and record (see above).
+- The router reworked 14 nets that the ECO had not touched, among them the clock trunk
+  (``clk_core``, ``clknet_0_clk_core`` and the four ``clknet_2_*`` nets). That cost 0.9 ps of the
+  partition's hold, on a write-data input of ``u_acc1_odd``. Nothing in the flow holds those
+  wires in place.
+- The stage's recovery from DRT-1231 never triggered here, so it has not run. The sweep of dead
+  gates had nothing to remove; it was tried on a scratch copy of the base database only.
+- If a new path misses timing, the stage stops rather than repairing it.
