@@ -13,6 +13,11 @@ Both levels give SIGNOFF PASS, and every own check passes and fails on its bad i
 lay outside the project's usual place, so the lock check had no locked copy beside it and said
 N/A. It passes in the checkout (``make check``).
 
+.. image:: images/fpt_top_rebuild4.png
+
+The partition's netlist and views are the same as in runs rebuild-2 and rebuild-3 (MD5 of
+``6_final.v`` and ``fpt_channel_BC.lib``), so its picture is that of run rebuild-2.
+
 The top's grid
 ==============
 
@@ -113,6 +118,30 @@ Sign-off
    * - Synthesised cells
      - 26,034
      - 23,238 (planned 23,500)
+
+Worst paths
+===========
+
+From sign-off's reports of the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and check
+     - Slack
+     - Start and end
+   * - fpt_channel, setup at SS
+     - +53.2 ps
+     - ``u_integrator/a3_macro[1]`` to ``u_integrator/acc_wdata[56]`` (accumulator add)
+   * - fpt_channel, hold at FF
+     - +10.0 ps
+     - ``u_integrator/acc_wdata[54]`` to the register file ``u_acc1_odd/u_macro``
+   * - fpt_top, setup at SS
+     - +44.4 ps
+     - ``u_collector/g_stage[4].u_stage/u_slice/out_valid`` to the enable of its slice's clock gate
+   * - fpt_top, hold at FF
+     - +10.0 ps
+     - ``g_half_reset[1].reset_q`` to ``g_channel_reset[4].reset_q`` (reset fan-out pipeline)
 
 Own checks
 ==========
