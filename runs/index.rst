@@ -289,3 +289,23 @@ figures only show where hold buffers will go.
      - 0 router violations, deck passed
      - 5,616
      - `Layout ECO of the revised partition <eco-1.rst>`_
+   * - eco-2
+     - fpt_channel-eco
+     - GDS, SIGNOFF PASS (layout ECO on rebuild-4's partition)
+     - +53.5 at sign-off
+     - 0
+     - +9.1 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 3,734
+     - `Layout ECO on the base of run rebuild-4 <eco-2.rst>`_
+   * - eco-2
+     - fpt_top-eco
+     - GDS, SIGNOFF PASS (after a first run that failed record only)
+     - +44.4 at sign-off
+     - 0
+     - +10.0 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 5,616
+     - `Layout ECO on the base of run rebuild-4 <eco-2.rst>`_

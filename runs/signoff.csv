@@ -43,3 +43,18 @@ fpt_top,setup_slack_ns,0.044421
 fpt_top,synth_cells,23238
 fpt_top,timed_endpoints,39810
 fpt_top,wire_length_um,284384
+fpt_top-eco,bench_pulse_cycles,256
+fpt_top-eco,bench_report_latency_cycles,186
+fpt_top-eco,cell_area_um2,5616.32
+fpt_top-eco,core_area_um2,111957
+fpt_top-eco,die_area_um2,113775
+fpt_top-eco,excepted_endpoints,2458
+fpt_top-eco,exceptions,16
+fpt_top-eco,hold_slack_ns,0.009969
+fpt_top-eco,max_delays_ns,13.3888
+fpt_top-eco,period_ns,0.8888
+fpt_top-eco,power_mw,379.484
+fpt_top-eco,setup_slack_ns,0.044422
+fpt_top-eco,synth_cells,23238
+fpt_top-eco,timed_endpoints,39810
+fpt_top-eco,wire_length_um,284384

@@ -8,48 +8,63 @@ the leading edge to 1/64 bin with an early-late loop. Each channel sends one rep
 OpenROAD-flow-scripts as eight hardened receive-channel partitions (`fpt_channel`, six 128x64 register
 files each) under a top level (`fpt_top`).
 
-![Routed top, run top-5](runs/images/fpt_top_top5.png)
+![Routed top with its power mesh, run rebuild-4](runs/images/fpt_top_rebuild4.png)
 
-The design is **not signed off**. `make signoff` ran from a clean checkout of commit `7178e7f`
-(run `rebuild-2`, 2 h 17 min): the partition signs off (SIGNOFF PASS, recorded in
-`runs/signoff.csv`), and the top passed every check but electrical (one pin 8.4 ps over the slew
-limit at SS), power, IR drop and record. The repair after global routing at the top now splits
-wires over 100 um (commit `9331125`). Run `top-5`, from run rebuild-2's clock-tree database with
-that change, gives SIGNOFF OPEN at the top: 26 checks pass (setup +44.4 ps at SS, hold +10.0 ps at
-FF, clock slew 41.0 ps at TT, drc and lvs among them), and what stays open is power and IR drop, on
-a locked power limit that names a macro the top does not hold. A whole `make signoff` of commit
-`9331125` (run `rebuild-3`, 2 h 59 min with other runs on the machine) gave the netlists,
-views and parasitics of runs rebuild-2 (partition) and top-5 (top), SIGNOFF PASS for the partition
-and SIGNOFF OPEN for the top.
-The top's figures are recorded in `runs/signoff.csv` from run top-5 (`signoff run --record`). Every open item stands in
-`signoff/pending`. The RTL is frozen at commit `fa7e99a`.
+The base design is **signed off**. `make signoff` ran from a clean checkout of commit `fdae7ee`
+(run `rebuild-4`, 2 h 36 min): `signoff run` gives SIGNOFF PASS on `fpt_channel` and on `fpt_top`,
+and every own check passes and fails on its bad input. Its figures are recorded in
+`runs/signoff.csv` (`signoff run --record` on that run's results). The RTL is frozen at commit `fa7e99a`.
+
+The revised design (the ECO, a bin that crosses the threshold keeps its background) is a patch in
+`eco/` and a layout ECO on the routed base partition: one AND2 for each of the four background
+mask registers, nothing moved. Built on run rebuild-4's database (run `eco-2`, commit `ddcc9a6`), it
+gives SIGNOFF PASS on `fpt_channel-eco` and on `fpt_top-eco` (the top's first run failed only record,
+for want of rows in `runs/signoff.csv`, and a run with `--record` then passed and wrote them), and
+every own check passes on the revised netlists. The release run, one `make signoff` that
+builds both revisions from a clean checkout, has not been made yet, so release 1.0 is not cut.
 
 ## Targets and results
 
-Figures from runs `rebuild-2`, `top-5` (equal in run `rebuild-3`), `top-2`, `place-2` and `bench-1` in
-[runs](runs/index.rst), on the commits that added them. Figures through a register file rest on its
-typical-only view and are estimates.
+Figures from run `rebuild-4` unless another run is named ([runs](runs/index.rst)). Figures through a
+register file rest on its typical-only view and are estimates.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| clk_core | 1.125 GHz (888.8 ps), setup uncertainty 27 ps, hold 8 ps | partition at sign-off: +53.2 ps setup (SS), +10.0 ps hold (FF); top at sign-off: +44.4 ps (SS) | rebuild-2, top-5 |
-| hclk | 400 MHz, AHB-Lite delays 1.25 ns | setup met at sign-off | top-5 |
-| Hold | no violation at any corner | partition +10.0 ps (FF); top +10.0 ps (FF) at sign-off | rebuild-2, top-5 |
-| Flat timing | no violation across the hierarchy | passes: setup +44.5 ps (SS func), +221.4 ps (SS shift), hold +10.0 ps (FF), no unconstrained endpoint | top-5 |
-| Clock slew | 60 ps at the clock pins (sign-off, TT) | partition 18.2 ps; top 41.0 ps | rebuild-2, top-5 |
-| Signal slew | Liberty's 320 ps (sign-off, every corner) | partition passes; top 301.9 ps worst at SS (run rebuild-2: 328.4 ps on one pin) | rebuild-2, top-5 |
-| Throughput | 256 cycles per 512-bin pulse | 256 | bench-1, rebuild-2 |
-| Report latency | at most 300 cycles | 186 in the workload run, 187 worst over all runs | bench-1, rebuild-2 |
-| Partition outline | rectangle at 52% starting utilization | 81.216 x 120.96 um core, 52.0% | place-2, rebuild-2 |
-| Channels between partitions | at most 12 um | 10.152 um | place-2 |
-| Layers | partitions M1-M6, top to M7, M8-M9 power | partition within M2 to M6; top within M2 to M7 (sign-off routing check) | rebuild-2, top-5 |
-| DRC | no marker beyond a stock block's rules | partition and top pass sign-off's deck (sampled windows) | rebuild-2, top-5 |
-| SLVT share | at most 28% of cells | 13.7% (partition, routed); top 9.4% (routed) | rebuild-2, top-5 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.258% (VSS), 0.252% (VDD); top not run (a locked power limit names the register file, which the top does not hold); sum not run | rebuild-2 |
-| Cells | about 26,000 per partition, 12,000 at the top | 27,320 placed in the partition; top 31,523 routed | rebuild-2, top-5 |
-| Coverage | 90% lines and branches | 99.6% / 99.1% (partition), 99.7% / 99.4% (top) | bench-1, rebuild-2, top-5 |
-| Mutants | 85% of all, 70% in control | 29/30 and 18/20 (partition), 28/30 and 18/20 (top) | bench-1, rebuild-2, top-5 |
-| Scan | every chain shifts on the final netlists | all four partition chains and all ten top chains (688 to 5,241 flops, through the partitions) pass on the routed netlists | rebuild-2, top-5 |
+| clk_core | 1.125 GHz (888.8 ps), setup uncertainty 27 ps, hold 8 ps | partition +53.2 ps setup (SS), +10.0 ps hold (FF); top +44.4 ps (SS), +10.0 ps (FF) | rebuild-4 |
+| hclk | 400 MHz, AHB-Lite delays 1.25 ns | setup and hold met | rebuild-4 |
+| Flat timing | no violation across the hierarchy | setup +44.4 ps (SS func), +221.0 ps (SS shift), hold +10.0 ps (FF), no unconstrained endpoint | rebuild-4 |
+| Clock slew | 60 ps at the clock pins (TT) | partition 18.2 ps, top 41.0 ps | rebuild-4 |
+| Signal slew | Liberty's 320 ps at every corner | both levels pass electrical | rebuild-4 |
+| Throughput | 256 cycles per 512-bin pulse | 256 | rebuild-4 |
+| Report latency | at most 300 cycles | 186 in the workload run, 187 worst over all runs | rebuild-4 |
+| Partition outline | 10,133 um2 at most (52% starting utilization) | 82.296 x 123.12 um, 10,132 um2; 52.0% at the floorplan | rebuild-4 |
+| Top outline | 113,776 um2 at most, channels of at most 12 um | 768.96 x 147.96 um, 113,775 um2; channels 10.152 um | rebuild-4, place-2 |
+| Layers | partitions M1-M6, top to M7, M8-M9 power | partition M2 to M6, top M2 to M7 | rebuild-4 |
+| DRC | no marker beyond a stock block's rules | none at either level | rebuild-4 |
+| SLVT share | at most 28% of cells | partition 13.7%, top 9.4% (routed) | rebuild-4 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.252% VDD, 0.258% VSS; top 2.009% VDD, 1.909% VSS; sums 2.261% and 2.167% | rebuild-4 |
+| Power | no limit, recorded | partition 45.6 mW, whole block 379.5 mW (workload run, TT) | rebuild-4 |
+| Cells | partition about 26,000, top 23,500 planned | 26,034 and 23,238 synthesised; 27,320 and 31,523 placed and routed | rebuild-4 |
+| Coverage | 90% lines and branches | 99.6% / 99.57% (partition), 99.7% / 99.71% (top) | bench-clamps-1, rebuild-4 |
+| Mutants | 85% of all, 70% in control | 29/30 and 18/20 (partition), 28/30 and 18/20 (top) | rebuild-4 |
+| Scan | every chain shifts on the final netlists | all four partition chains and all ten top chains pass | rebuild-4 |
+
+### Revised design (ECO)
+
+Figures from run `eco-2` unless another run is named.
+
+| Item | Target | Measured | Source |
+|---|---|---|---|
+| Change | a bin that crosses the threshold in a DETECT dump keeps its background | revised bench passes its 12 runs at both levels and fails 10 of 12 on the base RTL | bench-eco-1, eco-2 |
+| Cells added plus moved | at most 200 per partition | 4 added, 0 moved or removed, 23 nets rerouted | eco-2 |
+| Frozen | clock tree, macros, pins, pin order, outline; the top unchanged | partition: 0 changes in 8 kinds (mask registers and new gates excepted); top: 0 changes in 9 kinds | eco-2 |
+| clk_core | as the base design | partition +53.5 ps setup (SS), +9.1 ps hold (FF); top +44.4 ps (SS), +10.0 ps (FF), as the base top | eco-2 |
+| Crossing flag to mask register | met at SS and FF | setup +642.7 ps or more (SS), hold +38.9 ps or more (FF), flow constraints | eco-1 |
+| Flat timing | no violation | setup +44.4 ps (SS func), hold +9.1 ps (FF), no unconstrained endpoint | eco-2 |
+| Static IR drop | as the base design | partition 0.252% / 0.258%; top 2.009% / 1.909%, sums 2.261% / 2.167% | eco-2 |
+| Coverage | 90% lines and branches | 99.6% / 99.57% (partition), 99.74% / 99.71% (top) | bench-eco-1 |
+| Mutants | 85% of all, 70% in control | 29/30 and 17/20 (partition), 28/30 and 18/20 (top) | eco-2 |
+| Scan | every chain shifts | all chains pass on the revised netlists | eco-2 |
 
 ## Test
 
@@ -58,7 +73,8 @@ make check
 ```
 
 This runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
-the four-state simulation and its self-test, the partition's flow through global placement with the
+`--only lock,design,bench` for the revised design at both levels (after `make eco-sources`), the
+four-state simulation and its self-test, the partition's flow through global placement with the
 floorplan, mask-register and SLVT-share checks (each also on a damaged copy, where it must fail), and
 `signoff run --early` at both levels. CI runs it through `.ci/run`, which installs the Python packages
 first.
@@ -68,13 +84,14 @@ make signoff
 ```
 
 This rebuilds both levels from a clean checkout to GDS (partition, its timing views one corner per
-session, then the top), writes the hand-off views to `build/handoff/` (GDS, LEF, Liberty at WC, TC
-and BC, netlist, SPEF and the SDC of each mode), runs `signoff run` on both levels and then our own
-checks: floorplan and partition row, SLVT share on the routed levels, mask registers, the scan flush
-through every chain, flat timing, the summed static drop, and the four-state run, each also on its bad
-input. It took 2 h 17 min on 8 threads in run `rebuild-2`, and 2 h 59 min in run `rebuild-3` with other
-runs on the machine. Results go to `build/`, which may be a link to a cache
-folder.
+session, then the top), then the revised design (`make eco`: patched sources, synthesis of the
+patched RTL, the layout ECO on the routed partition, its views, and the revised top's GDS and views),
+writes the hand-off views of both revisions to `build/handoff/base/` and `build/handoff/eco/` (GDS,
+LEF, Liberty at WC, TC and BC, netlist, SPEF and the SDC of each mode), runs `signoff run` on
+`fpt_channel`, `fpt_top`, `fpt_channel-eco` and `fpt_top-eco` (`-D rev=-eco`), and then our own
+checks on both revisions, each also on its bad input. The base part took 2 h 36 min on 8 threads in
+run `rebuild-4`; the ECO adds about 20 minutes and the revision's sign-off about 45. Results go to
+`build/`, which may be a link to a cache folder.
 
 ## Own checks
 
@@ -85,8 +102,12 @@ folder.
 | SLVT share, placed and routed | `scripts/check_vt_share.tcl` | `damage_vt_share.tcl` |
 | Scan flush on the final netlists (Verilator) | `scripts/scan_flush/run.sh` | `scripts/scan_flush/selftest.sh` (two chains cut) |
 | Flat timing of both levels in sta, SS and FF, func and shift | `scripts/flat_timing/run.sh` | `scripts/flat_timing/selftest.sh` (period cut, a net dropped from the SPEF) |
-| Static drop of both levels added per rail | `scripts/ir_sum/ir_sum.tcl` | `scripts/ir_sum/selftest.tcl` |
+| Static drop of both levels added per rail | `scripts/ir_sum/ir_sum.tcl` | `scripts/ir_sum/selftest.tcl` (top's VDD raised to 0.01% over the sum) |
 | No unknown control output after reset (Icarus) | `scripts/fourstate/run.sh` | `scripts/fourstate/selftest.sh` |
+| Registers changed by the ECO, by function (Yosys) | `flow/common/netlist_diff.py` | `make eco-diff-bad` (a fifth changed register, and two equal netlists) |
+
+The revised design runs the SLVT share, mask registers, scan flush, flat timing, summed drop and
+four-state checks again on its own netlists and RTL (`make own-checks-eco`).
 
 The SDC sets no `set_max_transition -clock_path`, so no own clock-slew script is needed; sign-off's
 `clocks` check holds every clock pin to 60 ps at TT.
@@ -105,6 +126,7 @@ Verilog, KLayout, and Python 3.11 with pytest, numpy and docutils.
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model and its tests |
 | `tests/` | case generator (`gen_cases.py`) and the cases it writes (`tests/cases/`) |
+| `eco/` | the revised design's RTL and bench patches |
 | `flow/` | ORFS configurations, Tcl hooks and constraints by level and mode |
 | `scripts/` | own checks and their bad inputs |
 | `signoff/` | sign-off configurations, the locked limits and the list of open items |
@@ -119,17 +141,17 @@ from a report, a review finding or a failing test, and the revised design (ECO) 
 
 ## Open items
 
-- Top power and IR drop: the locked limits give `fakeregfile_128x64` a macro power of 4 mW, but at
-  the top the register files sit inside the hardened partitions, so sign-off's workload run stops
-  before it measures anything ("fakeregfile_128x64 must be a macro of the layout, with a power above
-  zero", runs top-2, rebuild-1, rebuild-2 and top-5). This limit misstates the top level and stays
-  listed; the summed static drop waits on it, and so does its bad input, which needs the top's VDD
-  figure to raise.
-- `hold_vt.tcl` (hold by threshold voltage on the routed database) is not called by the flow: run
-  from the final report's hook, its extraction dropped the router's patches.
-- The top synthesizes to 23,238 cells against the size check's bar of 24,000 (1.5 times the
-  specification's 16,000); the collector's input buffers (eight of 8 words) hold most of its flops.
-- Hold margins at FF are +10.0 ps in the partition and at the top (runs rebuild-2 and top-5).
-- The revised (ECO) design and its sign-off.
-- Seven mutants survive at the two levels; `runs/bench-mutants-1.rst` gives the reasoning why none can
-  change an output.
+- Release 1.0: one `make signoff` from a clean checkout that builds and signs off both revisions
+  has not run yet. Run rebuild-4 covers the base design and run eco-2 the revision, on rebuild-4's
+  database.
+- The revised partition's hold at FF is +9.1 ps against the base design's +10.0 ps. The ECO's
+  router also reworked the clock trunk, which took 0.9 ps from a register-file write-data input
+  (run eco-2).
+- Hold margins at FF are +10.0 ps in the base partition and top, with flat timing equal.
+- The ECO stage's recovery from DRT-1231 has never triggered, so it has not run, and its sweep of
+  dead gates was tried only on a scratch copy.
+- Seven mutants survive at the two levels of the base design, with the reasons why none can change
+  an output in `runs/bench-mutants-1.rst`. In the revised design `dividing` counts as a survivor,
+  since its proof of equivalence did not finish in time (run bench-eco-1).
+- The tracker's velocity clamp cannot be reached from the ports and stays uncovered
+  (run bench-clamps-1).
