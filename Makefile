@@ -22,6 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	channel-timing channel-image channel-early channel-abstract channel-route \
 	top-synth top-floorplan top-place top-timing top-image top-check top-early \
 	top-route top-abstract handoff signoff signoff-checks signoff-channel signoff-top \
+	signoff-runs own-checks-chain \
 	channel-scan-flush channel-scan-flush-bad top-scan-flush top-check-bad own-checks flat-timing \
 	flat-timing-bad ir-sum ir-sum-bad channel-vt-final top-vt-final clean
 
@@ -266,14 +267,31 @@ signoff:
 	$(MAKE) eco-sources
 	$(MAKE) eco
 	$(MAKE) handoff
-	$(MAKE) -k signoff-checks
+	$(MAKE) signoff-checks SIGNOFF_FLAGS=--release
 
-signoff-checks: signoff-channel signoff-top signoff-channel-eco signoff-top-eco own-checks own-checks-eco
+# Two streams side by side: the four sign-off runs, and our own checks. The sign-off runs go one
+# after another, since each spreads over every core, a top's run reads its partition's report,
+# and the summed drops read both levels' reports. The own checks go one after another too, since
+# each flat timing run takes four sessions of about 4 GB.
+signoff-checks:
+	$(MAKE) -k -j2 signoff-runs own-checks-chain
+
+signoff-runs:
+	status=0; \
+	for run in signoff-channel signoff-top signoff-channel-eco signoff-top-eco; do \
+	  $(MAKE) $$run || status=1; \
+	done; \
+	$(MAKE) -k ir-sum ir-sum-bad ir-sum-eco || status=1; \
+	exit $$status
+
+own-checks-chain:
+	$(MAKE) -k -j1 $(OWN_CHECKS_OTHER) flat-timing flat-timing-bad $(OWN_CHECKS_ECO_OTHER) flat-timing-eco
 
 # Our own checks on the routed levels, each with its bad input
-own-checks: channel-check channel-check-bad top-check top-check-bad channel-vt-final top-vt-final \
+OWN_CHECKS_OTHER := channel-check channel-check-bad top-check top-check-bad channel-vt-final top-vt-final \
 	channel-vt-bad channel-masks channel-masks-bad channel-scan-flush channel-scan-flush-bad top-scan-flush \
-	flat-timing flat-timing-bad ir-sum ir-sum-bad check-fourstate eco-diff-bad
+	check-fourstate eco-diff-bad
+own-checks: $(OWN_CHECKS_OTHER) flat-timing flat-timing-bad ir-sum ir-sum-bad
 
 # Scan shift through every chain of the final netlists
 channel-scan-flush:
@@ -306,11 +324,14 @@ channel-vt-final:
 top-vt-final:
 	VT_DB=$(TOP_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
 
+# SIGNOFF_FLAGS=--release holds each run to the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff-channel:
-	signoff run signoff/fpt_channel.toml
+	signoff run signoff/fpt_channel.toml $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/fpt_top.toml
+	signoff run signoff/fpt_top.toml $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)
@@ -425,8 +446,9 @@ top-eco-abstract:
 
 # Our own checks on the revised design's netlists, as for the base design. The top's netlist and
 # database are the base ones, so only the checks that read the partition run again.
-own-checks-eco: channel-eco-vt-final channel-eco-masks channel-eco-scan-flush top-eco-scan-flush \
-	flat-timing-eco ir-sum-eco fourstate-eco
+OWN_CHECKS_ECO_OTHER := channel-eco-vt-final channel-eco-masks channel-eco-scan-flush top-eco-scan-flush \
+	fourstate-eco
+own-checks-eco: $(OWN_CHECKS_ECO_OTHER) flat-timing-eco ir-sum-eco
 
 channel-eco-vt-final:
 	VT_DB=$(CHANNEL_ECO_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
@@ -453,7 +475,7 @@ fourstate-eco:
 	RTL_DIR=$(CURDIR)/$(ECO_SOURCES)/rtl BUILD_DIR=$(CURDIR)/build/fourstate_eco scripts/fourstate/run.sh
 
 signoff-channel-eco:
-	signoff run signoff/fpt_channel.toml -D rev=-eco
+	signoff run signoff/fpt_channel.toml -D rev=-eco $(SIGNOFF_FLAGS)
 
 signoff-top-eco:
-	signoff run signoff/fpt_top.toml -D rev=-eco
+	signoff run signoff/fpt_top.toml -D rev=-eco $(SIGNOFF_FLAGS)
