@@ -147,4 +147,7 @@ its clock tree, routing and hold in runs route-1 to route-3. The top's clock
 trunk, hold and long-wire repairs are in runs top-1 to top-5. Run rebuild-4 is
 the whole rebuild of the base design from a clean checkout that signs off both
 levels, with the top's power grid as delivered. The revised partition's ECO is
-recorded in runs eco-1 and eco-2.
+recorded in runs eco-1 and eco-2. Run release-1 is release 1.0: one ``make
+signoff`` from a clean checkout that built both revisions, wrote the hand-off
+views of both and gave SIGNOFF PASS on all four configurations. Its layouts are
+the same as those of runs rebuild-4 and eco-2.

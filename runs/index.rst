@@ -309,3 +309,43 @@ figures only show where hold buffers will go.
      - 0 router violations, deck passed
      - 5,616
      - `Layout ECO on the base of run rebuild-4 <eco-2.rst>`_
+   * - release-1
+     - fpt_channel
+     - GDS, release 1.0 (make signoff at the release bars; SIGNOFF PASS)
+     - +53.2 at sign-off
+     - 0
+     - +10.0 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 3,734
+     - `Release 1.0: both revisions built and signed off in one run <release-1.rst>`_
+   * - release-1
+     - fpt_top
+     - GDS, release 1.0 (SIGNOFF PASS)
+     - +44.4 at sign-off
+     - 0
+     - +10.0 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 5,616
+     - `Release 1.0: both revisions built and signed off in one run <release-1.rst>`_
+   * - release-1
+     - fpt_channel-eco
+     - GDS, release 1.0 (layout ECO in the same run; SIGNOFF PASS)
+     - +53.5 at sign-off
+     - 0
+     - +9.1 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 3,734
+     - `Release 1.0: both revisions built and signed off in one run <release-1.rst>`_
+   * - release-1
+     - fpt_top-eco
+     - GDS, release 1.0 (SIGNOFF PASS)
+     - +44.4 at sign-off
+     - 0
+     - +10.0 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 5,616
+     - `Release 1.0: both revisions built and signed off in one run <release-1.rst>`_

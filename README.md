@@ -8,63 +8,64 @@ the leading edge to 1/64 bin with an early-late loop. Each channel sends one rep
 OpenROAD-flow-scripts as eight hardened receive-channel partitions (`fpt_channel`, six 128x64 register
 files each) under a top level (`fpt_top`).
 
-![Routed top with its power mesh, run rebuild-4](runs/images/fpt_top_rebuild4.png)
+![Routed top with its power mesh, run rebuild-4, the same layout as in run release-1](runs/images/fpt_top_rebuild4.png)
 
-The base design is **signed off**. `make signoff` ran from a clean checkout of commit `fdae7ee`
-(run `rebuild-4`, 2 h 36 min): `signoff run` gives SIGNOFF PASS on `fpt_channel` and on `fpt_top`,
-and every own check passes and fails on its bad input. Its figures are recorded in
-`runs/signoff.csv` (`signoff run --record` on that run's results). The RTL is frozen at commit `fa7e99a`.
+**Release 1.0** is commit `6ff26a0`. Both revisions are **signed off**: one `make signoff` from a
+clean checkout of that commit (run `release-1`, 2 h 46 min) built the base design and the revised
+design (the ECO) at both levels, wrote the hand-off views of both, and gave SIGNOFF PASS at the
+release bars (`signoff run --release`) on `fpt_channel`, `fpt_top`, `fpt_channel-eco` and
+`fpt_top-eco`, with the locked limits compared. Every own check passes on both revisions and fails
+on its bad input. The figures equal those recorded in `runs/signoff.csv`. The RTL is frozen at
+commit `fa7e99a`.
 
-The revised design (the ECO, a bin that crosses the threshold keeps its background) is a patch in
-`eco/` and a layout ECO on the routed base partition: one AND2 for each of the four background
-mask registers, nothing moved. Built on run rebuild-4's database (run `eco-2`, commit `ddcc9a6`), it
-gives SIGNOFF PASS on `fpt_channel-eco` and on `fpt_top-eco` (the top's first run failed only record,
-for want of rows in `runs/signoff.csv`, and a run with `--record` then passed and wrote them), and
-every own check passes on the revised netlists. The release run, one `make signoff` that
-builds both revisions from a clean checkout, has not been made yet, so release 1.0 is not cut.
+The revised design (a bin that crosses the threshold during a DETECT dump keeps its background) is
+a patch in `eco/` and a layout ECO on the routed base partition: one AND2 for each of the four
+background mask registers, nothing moved, the partition's pins and the whole top unchanged.
 
 ## Targets and results
 
-Figures from run `rebuild-4` unless another run is named ([runs](runs/index.rst)). Figures through a
-register file rest on its typical-only view and are estimates.
+Figures from run `release-1` (commit `6ff26a0`) unless another run is named ([runs](runs/index.rst)).
+Run `release-1` gave the same netlists and layouts as run `rebuild-4`. Figures through a register
+file rest on its typical-only view and are estimates.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| clk_core | 1.125 GHz (888.8 ps), setup uncertainty 27 ps, hold 8 ps | partition +53.2 ps setup (SS), +10.0 ps hold (FF); top +44.4 ps (SS), +10.0 ps (FF) | rebuild-4 |
-| hclk | 400 MHz, AHB-Lite delays 1.25 ns | setup and hold met | rebuild-4 |
-| Flat timing | no violation across the hierarchy | setup +44.4 ps (SS func), +221.0 ps (SS shift), hold +10.0 ps (FF), no unconstrained endpoint | rebuild-4 |
-| Clock slew | 60 ps at the clock pins (TT) | partition 18.2 ps, top 41.0 ps | rebuild-4 |
-| Signal slew | Liberty's 320 ps at every corner | both levels pass electrical | rebuild-4 |
-| Throughput | 256 cycles per 512-bin pulse | 256 | rebuild-4 |
-| Report latency | at most 300 cycles | 186 in the workload run, 187 worst over all runs | rebuild-4 |
-| Partition outline | 10,133 um2 at most (52% starting utilization) | 82.296 x 123.12 um, 10,132 um2; 52.0% at the floorplan | rebuild-4 |
-| Top outline | 113,776 um2 at most, channels of at most 12 um | 768.96 x 147.96 um, 113,775 um2; channels 10.152 um | rebuild-4, place-2 |
-| Layers | partitions M1-M6, top to M7, M8-M9 power | partition M2 to M6, top M2 to M7 | rebuild-4 |
-| DRC | no marker beyond a stock block's rules | none at either level | rebuild-4 |
-| SLVT share | at most 28% of cells | partition 13.7%, top 9.4% (routed) | rebuild-4 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.252% VDD, 0.258% VSS; top 2.009% VDD, 1.909% VSS; sums 2.261% and 2.167% | rebuild-4 |
-| Power | no limit, recorded | partition 45.6 mW, whole block 379.5 mW (workload run, TT) | rebuild-4 |
-| Cells | partition about 26,000, top 23,500 planned | 26,034 and 23,238 synthesised; 27,320 and 31,523 placed and routed | rebuild-4 |
-| Coverage | 90% lines and branches | 99.6% / 99.57% (partition), 99.7% / 99.71% (top) | bench-clamps-1, rebuild-4 |
-| Mutants | 85% of all, 70% in control | 29/30 and 18/20 (partition), 28/30 and 18/20 (top) | rebuild-4 |
-| Scan | every chain shifts on the final netlists | all four partition chains and all ten top chains pass | rebuild-4 |
+| clk_core | 1.125 GHz (888.8 ps), setup uncertainty 27 ps, hold 8 ps | partition +53.2 ps setup (SS), +10.0 ps hold (FF); top +44.4 ps (SS), +10.0 ps (FF) | release-1 |
+| hclk | 400 MHz, AHB-Lite delays 1.25 ns | setup and hold met | release-1 |
+| Flat timing | no violation across the hierarchy | setup +44.4 ps (SS func), +221.0 ps (SS shift), hold +10.0 ps (FF), no unconstrained endpoint | release-1 |
+| Clock slew | 60 ps at the clock pins (TT) | partition 18.2 ps, top 41.0 ps | release-1 |
+| Signal slew | Liberty's 320 ps at every corner | both levels pass electrical | release-1 |
+| Throughput | 256 cycles per 512-bin pulse | 256 | release-1 |
+| Report latency | at most 300 cycles | 186 in the workload run, 187 worst over all runs | release-1 |
+| Partition outline | 10,133 um2 at most (52% starting utilization) | 82.296 x 123.12 um, 10,132 um2; 52.0% at the floorplan | release-1 |
+| Top outline | 113,776 um2 at most, channels of at most 12 um | 768.96 x 147.96 um, 113,775 um2; channels 10.152 um | release-1, place-2 |
+| Layers | partitions M1-M6, top to M7, M8-M9 power | partition M2 to M6, top M2 to M7 | release-1 |
+| DRC | no marker beyond a stock block's rules | none at either level | release-1 |
+| SLVT share | at most 28% of cells | partition 13.7%, top 9.4% (routed) | release-1 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.252% VDD, 0.258% VSS; top 2.009% VDD, 1.909% VSS; sums 2.261% and 2.167% | release-1 |
+| Power | no limit, recorded | partition 45.6 mW, whole block 379.5 mW (workload run, TT) | release-1 |
+| Cells | partition about 26,000, top 23,500 planned | 26,034 and 23,238 synthesised; 27,320 and 31,523 placed and routed | release-1 |
+| Coverage | 90% lines and branches | 99.6% / 99.57% (partition), 99.7% / 99.71% (top) | bench-clamps-1, release-1 |
+| Mutants | 85% of all, 70% in control | 29/30 and 18/20 (partition), 28/30 and 18/20 (top) | release-1 |
+| Scan | every chain shifts on the final netlists | all four partition chains and all ten top chains pass | release-1 |
 
 ### Revised design (ECO)
 
-Figures from run `eco-2` unless another run is named.
+Figures from run `release-1` unless another run is named. Its revised partition is the same as
+run `eco-2`'s.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| Change | a bin that crosses the threshold in a DETECT dump keeps its background | revised bench passes its 12 runs at both levels and fails 10 of 12 on the base RTL | bench-eco-1, eco-2 |
-| Cells added plus moved | at most 200 per partition | 4 added, 0 moved or removed, 23 nets rerouted | eco-2 |
-| Frozen | clock tree, macros, pins, pin order, outline; the top unchanged | partition: 0 changes in 8 kinds (mask registers and new gates excepted); top: 0 changes in 9 kinds | eco-2 |
-| clk_core | as the base design | partition +53.5 ps setup (SS), +9.1 ps hold (FF); top +44.4 ps (SS), +10.0 ps (FF), as the base top | eco-2 |
+| Change | a bin that crosses the threshold in a DETECT dump keeps its background | revised bench passes its 12 runs at both levels and fails 10 of 12 on the base RTL | bench-eco-1, release-1 |
+| Cells added plus moved | at most 200 per partition | 4 added, 0 moved or removed, 23 nets rerouted | release-1, eco-2 |
+| Frozen | clock tree, macros, pins, pin order, outline; the top unchanged | partition: 0 changes in 8 kinds (mask registers and new gates excepted); top: 0 changes in 9 kinds | release-1 |
+| clk_core | as the base design | partition +53.5 ps setup (SS), +9.1 ps hold (FF); top +44.4 ps (SS), +10.0 ps (FF), as the base top | release-1 |
 | Crossing flag to mask register | met at SS and FF | setup +642.7 ps or more (SS), hold +38.9 ps or more (FF), flow constraints | eco-1 |
-| Flat timing | no violation | setup +44.4 ps (SS func), hold +9.1 ps (FF), no unconstrained endpoint | eco-2 |
-| Static IR drop | as the base design | partition 0.252% / 0.258%; top 2.009% / 1.909%, sums 2.261% / 2.167% | eco-2 |
-| Coverage | 90% lines and branches | 99.6% / 99.57% (partition), 99.74% / 99.71% (top) | bench-eco-1 |
-| Mutants | 85% of all, 70% in control | 29/30 and 17/20 (partition), 28/30 and 18/20 (top) | eco-2 |
-| Scan | every chain shifts | all chains pass on the revised netlists | eco-2 |
+| Flat timing | no violation | setup +44.4 ps (SS func), hold +9.1 ps (FF), no unconstrained endpoint | release-1 |
+| Static IR drop | as the base design | partition 0.252% / 0.258%; top 2.009% / 1.909%, sums 2.261% / 2.167% | release-1 |
+| Coverage | 90% lines and branches | 99.6% / 99.57% (partition), 99.74% / 99.71% (top) | release-1 |
+| Mutants | 85% of all, 70% in control | 29/30 and 17/20 (partition), 28/30 and 18/20 (top) | release-1 |
+| Scan | every chain shifts | all chains pass on the revised netlists | release-1 |
 
 ## Test
 
@@ -87,11 +88,13 @@ This rebuilds both levels from a clean checkout to GDS (partition, its timing vi
 session, then the top), then the revised design (`make eco`: patched sources, synthesis of the
 patched RTL, the layout ECO on the routed partition, its views, and the revised top's GDS and views),
 writes the hand-off views of both revisions to `build/handoff/base/` and `build/handoff/eco/` (GDS,
-LEF, Liberty at WC, TC and BC, netlist, SPEF and the SDC of each mode), runs `signoff run` on
-`fpt_channel`, `fpt_top`, `fpt_channel-eco` and `fpt_top-eco` (`-D rev=-eco`), and then our own
-checks on both revisions, each also on its bad input. The base part took 2 h 36 min on 8 threads in
-run `rebuild-4`; the ECO adds about 20 minutes and the revision's sign-off about 45. Results go to
-`build/`, which may be a link to a cache folder.
+LEF, Liberty at WC, TC and BC, netlist, SPEF and the SDC of each mode), and then runs two streams
+side by side: `signoff run --release` on `fpt_channel`, `fpt_top`, `fpt_channel-eco` and
+`fpt_top-eco` (`-D rev=-eco`), one after another, and our own checks on both revisions, each also on
+its bad input. It took 2 h 46 min on 8 threads in run `release-1`: 1 h 24 min for the base design,
+20 min for the ECO and hand-off, and 62 min for the checks. Results go to `build/`, which may be a
+link to a cache folder. Outside the project's usual place the lock check finds no locked copy to
+compare and reports N/A.
 
 ## Own checks
 
@@ -141,15 +144,16 @@ from a report, a review finding or a failing test, and the revised design (ECO) 
 
 ## Open items
 
-- Release 1.0: one `make signoff` from a clean checkout that builds and signs off both revisions
-  has not run yet. Run rebuild-4 covers the base design and run eco-2 the revision, on rebuild-4's
-  database.
 - The revised partition's hold at FF is +9.1 ps against the base design's +10.0 ps. The ECO's
-  router also reworked the clock trunk, which took 0.9 ps from a register-file write-data input
-  (run eco-2).
+  router also reworked the clock trunk and 13 other nets that the ECO had not touched, which took
+  0.9 ps from a register-file write-data input (runs eco-2 and release-1). Nothing in the ECO stage
+  holds those wires.
 - Hold margins at FF are +10.0 ps in the base partition and top, with flat timing equal.
 - The ECO stage's recovery from DRT-1231 has never triggered, so it has not run, and its sweep of
-  dead gates was tried only on a scratch copy.
+  dead gates was tried only on a scratch copy (this ECO removes no gate).
+- The header comment of `clutter_filter.sv` in the revised RTL (`eco/rtl.patch`) still describes
+  only the base behaviour; the revised behaviour is in the specification, section "ECO revision".
+- `make eco-rtl` and `make eco-sources` both write the patched RTL copy.
 - Seven mutants survive at the two levels of the base design, with the reasons why none can change
   an output in `runs/bench-mutants-1.rst`. In the revised design `dividing` counts as a survivor,
   since its proof of equivalence did not finish in time (run bench-eco-1).
