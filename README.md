@@ -14,13 +14,13 @@ files each) under a top level (`fpt_top`).
 clean checkout of that commit (run `release-1`, 2 h 46 min) built the base design and the revised
 design (the ECO) at both levels, wrote the hand-off views of both, and gave SIGNOFF PASS at the
 release bars (`signoff run --release`) on `fpt_channel`, `fpt_top`, `fpt_channel-eco` and
-`fpt_top-eco`, with the locked limits compared. Every own check passes on both revisions and fails
-on its bad input. The figures equal those recorded in `runs/signoff.csv`. The RTL is frozen at
+`fpt_top-eco`, with the locked limits compared. Every own check passes on both revisions, and each
+fails on its bad input (run once, on the base design). The figures equal those recorded in `runs/signoff.csv`. The RTL is frozen at
 commit `fa7e99a`.
 
 The revised design (a bin that crosses the threshold during a DETECT dump keeps its background) is
 a patch in `eco/` and a layout ECO on the routed base partition: one AND2 for each of the four
-background mask registers, nothing moved, the partition's pins and the whole top unchanged.
+background mask registers, nothing moved, the partition's pins and the top's own layout unchanged.
 
 ## Targets and results
 
