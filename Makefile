@@ -20,9 +20,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	check-channel check-top channel-masks channel-masks-bad channel-vt channel-vt-bad top-vt \
 	channel-synth channel-floorplan channel-place channel-size channel-check channel-check-bad \
 	channel-timing channel-image channel-early channel-abstract channel-route \
-	top-synth top-floorplan top-place top-timing top-image top-check top-early \
-	top-route top-abstract handoff signoff signoff-checks signoff-channel signoff-top \
-	signoff-runs own-checks-chain \
+	top-synth top-floorplan top-place top-timing top-image top-floorplan-image top-check top-early \
+	top-route top-abstract handoff signoff signoff-channel signoff-top signoff-channel-1200 \
+	signoff-top-1200 flat-timing-1200 ir-sum-1200 \
 	channel-scan-flush channel-scan-flush-bad top-scan-flush top-check-bad own-checks flat-timing \
 	flat-timing-bad ir-sum ir-sum-bad channel-vt-final top-vt-final clean
 
@@ -46,9 +46,11 @@ check-model:
 
 check-channel-function:
 	signoff run signoff/fpt_channel.toml --only lock,design,bench,coverage,mutants --out build/ci/fpt_channel
+	signoff run signoff/fpt_channel_1200.toml --only lock,design --out build/ci/fpt_channel_1200
 
 check-top-function:
 	signoff run signoff/fpt_top.toml --only lock,design,bench,coverage,mutants --out build/ci/fpt_top
+	signoff run signoff/fpt_top_1200.toml --only lock,design --out build/ci/fpt_top_1200
 
 # The revised design's bench at both levels
 check-eco-function: eco-sources
@@ -70,8 +72,12 @@ CHANNEL_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fpt_channel/config.mk \
 CHANNEL_RESULTS = $(BUILD)/results/asap7/fpt_channel/base
 CHANNEL_PLACED = $(CHANNEL_RESULTS)/3_3_place_gp.odb
 
-# The flow reads the functional constraints with its own mode file, sign-off each mode.
-$(BUILD)/fpt_channel/flow.sdc: flow/fpt_channel/clock_func.sdc flow/fpt_channel/flow_mode.sdc flow/fpt_channel/drivers.sdc flow/fpt_channel/ports.sdc
+# The flow closes the layout at the 1.2 GHz grade (clock_func_1200.sdc), and the same layout
+# signs off at both grades. It reads the functional constraints with its own mode file last,
+# which adds the flow's margins, and sign-off reads each mode.
+FLOW_GRADE := _1200
+$(BUILD)/fpt_channel/flow.sdc: flow/fpt_channel/clock_func$(FLOW_GRADE).sdc flow/fpt_channel/drivers.sdc flow/fpt_channel/ports.sdc \
+	flow/fpt_channel/flow_mode.sdc
 	mkdir -p $(dir $@)
 	cat $^ > $@
 
@@ -146,13 +152,14 @@ channel-route: $(BUILD)/fpt_channel/flow.sdc
 
 channel-early:
 	signoff run signoff/fpt_channel.toml --early $(CHANNEL_PLACED)
+	signoff run signoff/fpt_channel_1200.toml --early $(CHANNEL_PLACED)
 
 # Abstract of the partition for the top, one session for each corner. CI takes it from the
 # placed partition; CHANNEL_ABSTRACT_STAGE=6_final takes it from the routed one.
 CHANNEL_ABSTRACT_STAGE ?= 3_3_place_gp
 CHANNEL_VIEWS = $(CHANNEL_RESULTS)/fpt_channel.lef \
 	$(foreach corner,WC TC BC,$(CHANNEL_RESULTS)/fpt_channel_$(corner).lib)
-CHANNEL_VIEW_SDC = $(CURDIR)/flow/fpt_channel/clock_func.sdc $(CURDIR)/flow/fpt_channel/ports.sdc
+CHANNEL_VIEW_SDC = $(CURDIR)/flow/fpt_channel/clock_func$(FLOW_GRADE).sdc $(CURDIR)/flow/fpt_channel/ports.sdc
 
 $(CHANNEL_VIEWS) &: $(CHANNEL_RESULTS)/$(CHANNEL_ABSTRACT_STAGE).odb $(CHANNEL_VIEW_SDC)
 	for corner in WC TC BC; do \
@@ -174,7 +181,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fpt_top/config.mk \
 TOP_RESULTS = $(BUILD)/results/asap7/fpt_top/base
 TOP_PLACED = $(TOP_RESULTS)/3_3_place_gp.odb
 
-$(BUILD)/fpt_top/flow.sdc: flow/fpt_top/clock_func.sdc flow/fpt_top/flow_mode.sdc flow/fpt_top/drivers.sdc flow/fpt_top/ports.sdc
+$(BUILD)/fpt_top/flow.sdc: flow/fpt_top/clock_func$(FLOW_GRADE).sdc flow/fpt_top/flow_mode.sdc flow/fpt_top/drivers.sdc flow/fpt_top/ports.sdc
 	mkdir -p $(dir $@)
 	cat $^ > $@
 
@@ -196,6 +203,11 @@ top-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(TOP_PLACED) IMAGE_FILE=$(BUILD)/images/fpt_top_placed.png \
 	openroad -no_init -no_splash -exit flow/common/layout_image.tcl
 
+top-floorplan-image:
+	mkdir -p build/images
+	$(PYTHON_EXE) flow/common/floorplan_image.py $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef build/images/fpt_top_floorplan.png
+
 top-check:
 	CHECK_LEVEL=fpt_top CHECK_CONFIG=flow/fpt_top/config.mk \
 	CHECK_FLOORPLAN=$(TOP_RESULTS)/2_floorplan.odb CHECK_PLACED=$(TOP_PLACED) \
@@ -216,6 +228,7 @@ top-vt:
 
 top-early: top-synth
 	signoff run signoff/fpt_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/fpt_top_1200.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
 # From the clock tree to GDS, on the routed partition's views and GDS
 TOP_BACKEND = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fpt_top/backend.mk \
@@ -226,7 +239,7 @@ top-route: $(BUILD)/fpt_top/flow.sdc $(CHANNEL_VIEWS)
 	$(TOP_BACKEND) $(TOP_RESULTS)/6_final.gds
 
 # Timing views of the top for integration, one session for each corner
-TOP_VIEW_SDC = $(CURDIR)/flow/fpt_top/clock_func.sdc $(CURDIR)/flow/fpt_top/ports.sdc
+TOP_VIEW_SDC = $(CURDIR)/flow/fpt_top/clock_func$(FLOW_GRADE).sdc $(CURDIR)/flow/fpt_top/ports.sdc
 
 top-abstract:
 	for corner in WC TC BC; do \
@@ -235,7 +248,8 @@ top-abstract:
 	done
 
 # Hand-off views of both levels and both revisions: GDS, LEF, Liberty per corner, netlist,
-# SPEF and the SDC of each mode. The revised design's results sit in flow variant base-eco.
+# SPEF and the SDC of each mode at each grade (shift mode is the same at both). The revised
+# design's results sit in flow variant base-eco.
 HANDOFF = $(CURDIR)/build/handoff
 
 handoff:
@@ -253,45 +267,104 @@ handoff:
 	      cat flow/$$level/clock_$$mode.sdc flow/$$level/mode_$$mode.sdc flow/$$level/drivers.sdc \
 	        flow/$$level/ports.sdc > $$out/$${level}_$$mode.sdc || exit 1; \
 	    done; \
+	    cat flow/$$level/clock_func_1200.sdc flow/$$level/mode_func.sdc flow/$$level/drivers.sdc \
+	      flow/$$level/ports.sdc > $$out/$${level}_1200_func.sdc || exit 1; \
+	    cp $$out/$${level}_shift.sdc $$out/$${level}_1200_shift.sdc || exit 1; \
 	  done; \
 	done
 	ls -l $(HANDOFF)/*/*
 
-# Full rebuild to GDS at both levels and both revisions, the sign-off command on each and our
-# own checks. Every step runs even when an earlier check fails, and the target fails at the end.
+# Full rebuild to GDS at both levels and both revisions, the sign-off command on each level,
+# revision and speed grade, and our own checks. Each stage starts once its inputs exist, so the
+# revised partition and the partitions' checks run beside the top's layout, which is the
+# longest path. The checks run at a lower priority than the layout. Every step runs even when
+# an earlier check fails, and the target fails at the end.
+.PHONY: full-signoff full-channel full-top full-eco-sources full-channel-eco full-top-eco full-handoff \
+	so-channel so-channel-1200 so-channel-eco so-channel-1200-eco so-top so-top-1200 so-top-eco \
+	so-top-1200-eco checks-channel checks-channel-eco checks-top checks-top-eco
+
+SIGNOFF_JOBS := 6
+CHECKS = nice -n 10 $(MAKE) -k -j1
+
+# SIGNOFF_RECORD=--record writes each run's figures to runs/signoff.csv as well.
+SIGNOFF_RECORD ?=
+
 signoff:
+	$(MAKE) -k -j$(SIGNOFF_JOBS) full-signoff SIGNOFF_FLAGS="--release $(SIGNOFF_RECORD)"
+
+full-signoff: full-handoff so-top so-top-1200 so-top-eco so-top-1200-eco so-channel so-channel-1200 \
+	so-channel-eco so-channel-1200-eco checks-channel checks-channel-eco checks-top checks-top-eco
+
+full-channel:
 	$(MAKE) channel-route
 	$(MAKE) channel-abstract CHANNEL_ABSTRACT_STAGE=6_final
+
+full-top: full-channel
 	$(MAKE) top-route CHANNEL_ABSTRACT_STAGE=6_final
 	$(MAKE) top-abstract CHANNEL_ABSTRACT_STAGE=6_final
+
+full-eco-sources:
 	$(MAKE) eco-sources
-	$(MAKE) eco
+
+full-channel-eco: full-channel full-eco-sources
+	$(MAKE) channel-eco-synth
+	$(MAKE) channel-eco
+	$(MAKE) channel-eco-abstract
+
+full-top-eco: full-top full-channel-eco
+	$(MAKE) top-eco
+	$(MAKE) top-eco-abstract
+
+full-handoff: full-top-eco
 	$(MAKE) handoff
-	$(MAKE) signoff-checks SIGNOFF_FLAGS=--release
 
-# Two streams side by side: the four sign-off runs, and our own checks. The sign-off runs go one
-# after another, since each spreads over every core, a top's run reads its partition's report,
-# and the summed drops read both levels' reports. The own checks go one after another too, since
-# each flat timing run takes four sessions of about 4 GB.
-signoff-checks:
-	$(MAKE) -k -j2 signoff-runs own-checks-chain
+# Sign-off runs. A top's run reads its partition's report, and the summed drops read both.
+# The tops' runs go two at a time, one for each grade.
+so-channel: full-channel
+	$(CHECKS) signoff-channel
 
-signoff-runs:
-	status=0; \
-	for run in signoff-channel signoff-top signoff-channel-eco signoff-top-eco; do \
-	  $(MAKE) $$run || status=1; \
-	done; \
-	$(MAKE) -k ir-sum ir-sum-bad ir-sum-eco || status=1; \
-	exit $$status
+so-channel-1200: full-channel
+	$(CHECKS) signoff-channel-1200
 
-own-checks-chain:
-	$(MAKE) -k -j1 $(OWN_CHECKS_OTHER) flat-timing flat-timing-bad $(OWN_CHECKS_ECO_OTHER) flat-timing-eco
+so-channel-eco: full-channel-eco
+	$(CHECKS) signoff-channel-eco
 
-# Our own checks on the routed levels, each with its bad input
-OWN_CHECKS_OTHER := channel-check channel-check-bad top-check top-check-bad channel-vt-final top-vt-final \
+so-channel-1200-eco: full-channel-eco
+	$(CHECKS) signoff-channel-1200-eco
+
+so-top: full-top so-channel
+	$(CHECKS) signoff-top ir-sum ir-sum-bad
+
+so-top-1200: full-top so-channel-1200
+	$(CHECKS) signoff-top-1200 ir-sum-1200
+
+so-top-eco: full-top-eco so-channel-eco so-top
+	$(CHECKS) signoff-top-eco ir-sum-eco
+
+so-top-1200-eco: full-top-eco so-channel-1200-eco so-top-1200
+	$(CHECKS) signoff-top-1200-eco ir-sum-1200-eco
+
+# Own checks, each with its bad input. The flat timing runs go one after another, since each
+# takes four sessions of about 4 GB.
+checks-channel: full-channel
+	$(CHECKS) channel-check channel-check-bad channel-vt-final channel-vt-bad channel-masks \
+	  channel-masks-bad channel-scan-flush channel-scan-flush-bad check-fourstate
+
+checks-channel-eco: full-channel-eco
+	$(CHECKS) eco-diff-bad eco-wires-bad channel-eco-vt-final channel-eco-masks channel-eco-scan-flush \
+	  fourstate-eco
+
+checks-top: full-top
+	$(CHECKS) top-check top-check-bad top-vt-final top-scan-flush flat-timing flat-timing-bad \
+	  flat-timing-1200
+
+checks-top-eco: full-top-eco checks-top
+	$(CHECKS) top-eco-scan-flush flat-timing-eco flat-timing-1200-eco
+
+# Our own checks of the base design, each with its bad input
+own-checks: channel-check channel-check-bad top-check top-check-bad channel-vt-final top-vt-final \
 	channel-vt-bad channel-masks channel-masks-bad channel-scan-flush channel-scan-flush-bad top-scan-flush \
-	check-fourstate eco-diff-bad
-own-checks: $(OWN_CHECKS_OTHER) flat-timing flat-timing-bad ir-sum ir-sum-bad
+	check-fourstate eco-diff-bad flat-timing flat-timing-bad flat-timing-1200 ir-sum ir-sum-bad ir-sum-1200
 
 # Scan shift through every chain of the final netlists
 channel-scan-flush:
@@ -303,9 +376,13 @@ channel-scan-flush-bad:
 top-scan-flush:
 	scripts/scan_flush/run.sh fpt_top $(TOP_RESULTS)/6_final.v $(CHANNEL_RESULTS)/6_final.v
 
-# Flat timing of both levels' final netlists and parasitics, four sessions side by side
+# Flat timing of both levels' final netlists and parasitics, four sessions side by side, at
+# each speed grade
 flat-timing:
 	scripts/flat_timing/run.sh
+
+flat-timing-1200:
+	FLAT_GRADE=_1200 FLAT_OUT=$(CURDIR)/build/flat_1200/report scripts/flat_timing/run.sh
 
 flat-timing-bad:
 	scripts/flat_timing/selftest.sh
@@ -316,6 +393,9 @@ ir-sum:
 
 ir-sum-bad:
 	tclsh scripts/ir_sum/selftest.tcl build/signoff/fpt_channel/report.json build/signoff/fpt_top/report.json build/ir_sum
+
+ir-sum-1200:
+	tclsh scripts/ir_sum/ir_sum.tcl build/signoff/fpt_channel_1200/report.json build/signoff/fpt_top_1200/report.json
 
 # SLVT share of the routed levels
 channel-vt-final:
@@ -332,6 +412,12 @@ signoff-channel:
 
 signoff-top:
 	signoff run signoff/fpt_top.toml $(SIGNOFF_FLAGS)
+
+signoff-channel-1200:
+	signoff run signoff/fpt_channel_1200.toml $(SIGNOFF_FLAGS)
+
+signoff-top-1200:
+	signoff run signoff/fpt_top_1200.toml $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)
@@ -361,7 +447,7 @@ CHANNEL_ECO_RESULTS = $(BUILD)/results/asap7/fpt_channel/$(ECO_VARIANT)
 TOP_ECO_RESULTS = $(BUILD)/results/asap7/fpt_top/$(ECO_VARIANT)
 ECO_RTL_FILES = $(call design_files,fpt_channel-eco)
 
-.PHONY: eco eco-rtl channel-eco-synth channel-eco-diff eco-diff-bad channel-eco channel-eco-abstract \
+.PHONY: eco eco-rtl channel-eco-synth channel-eco-diff eco-diff-bad channel-eco eco-wires-bad channel-eco-abstract \
 	top-eco top-eco-abstract
 
 eco:
@@ -419,6 +505,30 @@ channel-eco: channel-eco-diff
 	  RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(CHANNEL_RESULTS) ECO_PATCH=$(ECO_PATCH)
 	$(CHANNEL_ECO_BACKEND) NUM_CORES=$(ECO_THREADS) do-6_report do-gds
 
+# The wire comparison of the ECO stage, run on its own: the revised database must pass, and
+# copies with one clock wire moved by a pitch or one signal net's wire removed must fail on
+# exactly that net. The nets that the ECO may change are listed by the stage.
+CHANNEL_ECO_REPORTS = $(BUILD)/reports/asap7/fpt_channel/$(ECO_VARIANT)
+OPENROAD_SCRIPT = openroad -no_init -no_splash -threads 1 -exit
+
+eco-wires-bad:
+	mkdir -p $(BUILD)/damaged
+	WIRES_BASE=$(CHANNEL_RESULTS)/6_final.odb WIRES_REVISED=$(CHANNEL_ECO_RESULTS)/6_final.odb \
+	  WIRES_ALLOWED=$(CHANNEL_ECO_REPORTS)/6_0_eco_nets.txt WIRES_REPORT=$(BUILD)/damaged/eco_wires_same.rpt \
+	  $(OPENROAD_SCRIPT) flow/common/wire_check.tcl > $(BUILD)/damaged/eco_wires_same.log
+	grep -q '^PASS wire_check' $(BUILD)/damaged/eco_wires_same.log
+	for mode in shift destroy; do \
+	  DAMAGE_IN=$(CHANNEL_ECO_RESULTS)/6_final.odb DAMAGE_OUT=$(BUILD)/damaged/eco_wires_$$mode.odb \
+	    DAMAGE_MODE=$$mode DAMAGE_KEEP=$(CHANNEL_ECO_REPORTS)/6_0_eco_nets.txt \
+	    $(OPENROAD_SCRIPT) flow/common/wire_damage.tcl > $(BUILD)/damaged/eco_wires_$$mode.log || exit 1; \
+	  net=$$(sed -n 's/^wire_damage: [a-z]* on //p' $(BUILD)/damaged/eco_wires_$$mode.log); \
+	  ! WIRES_BASE=$(CHANNEL_RESULTS)/6_final.odb WIRES_REVISED=$(BUILD)/damaged/eco_wires_$$mode.odb \
+	    WIRES_ALLOWED=$(CHANNEL_ECO_REPORTS)/6_0_eco_nets.txt WIRES_REPORT=$(BUILD)/damaged/eco_wires_$$mode.rpt \
+	    $(OPENROAD_SCRIPT) flow/common/wire_check.tcl >> $(BUILD)/damaged/eco_wires_$$mode.log || exit 1; \
+	  cat $(BUILD)/damaged/eco_wires_$$mode.log; \
+	  grep -qxF "FAIL wire_check: wires changed outside the ECO: $$net" $(BUILD)/damaged/eco_wires_$$mode.log || exit 1; \
+	done
+
 # Timing views and LEF of the revised partition, one session for each corner
 channel-eco-abstract:
 	for corner in WC TC BC; do \
@@ -447,8 +557,8 @@ top-eco-abstract:
 # Our own checks on the revised design's netlists, as for the base design. The top's netlist and
 # database are the base ones, so only the checks that read the partition run again.
 OWN_CHECKS_ECO_OTHER := channel-eco-vt-final channel-eco-masks channel-eco-scan-flush top-eco-scan-flush \
-	fourstate-eco
-own-checks-eco: $(OWN_CHECKS_ECO_OTHER) flat-timing-eco ir-sum-eco
+	fourstate-eco eco-wires-bad
+own-checks-eco: $(OWN_CHECKS_ECO_OTHER) flat-timing-eco flat-timing-1200-eco ir-sum-eco ir-sum-1200-eco
 
 channel-eco-vt-final:
 	VT_DB=$(CHANNEL_ECO_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
@@ -463,13 +573,20 @@ top-eco-scan-flush:
 	BUILD_DIR=$(CURDIR)/build/scan_flush_eco scripts/scan_flush/run.sh fpt_top $(TOP_ECO_RESULTS)/6_final.v \
 	  $(CHANNEL_ECO_RESULTS)/6_final.v
 
+FLAT_ECO = FLAT_TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+	FLAT_PARTITION_NETLIST=$(CHANNEL_ECO_RESULTS)/6_final.v FLAT_PARTITION_SPEF=$(CHANNEL_ECO_RESULTS)/6_final.spef
+
 flat-timing-eco:
-	FLAT_TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
-	FLAT_PARTITION_NETLIST=$(CHANNEL_ECO_RESULTS)/6_final.v FLAT_PARTITION_SPEF=$(CHANNEL_ECO_RESULTS)/6_final.spef \
-	FLAT_OUT=$(CURDIR)/build/flat_eco/report scripts/flat_timing/run.sh
+	$(FLAT_ECO) FLAT_OUT=$(CURDIR)/build/flat_eco/report scripts/flat_timing/run.sh
+
+flat-timing-1200-eco:
+	$(FLAT_ECO) FLAT_GRADE=_1200 FLAT_OUT=$(CURDIR)/build/flat_1200_eco/report scripts/flat_timing/run.sh
 
 ir-sum-eco:
 	tclsh scripts/ir_sum/ir_sum.tcl build/signoff/fpt_channel-eco/report.json build/signoff/fpt_top-eco/report.json
+
+ir-sum-1200-eco:
+	tclsh scripts/ir_sum/ir_sum.tcl build/signoff/fpt_channel_1200-eco/report.json build/signoff/fpt_top_1200-eco/report.json
 
 fourstate-eco:
 	RTL_DIR=$(CURDIR)/$(ECO_SOURCES)/rtl BUILD_DIR=$(CURDIR)/build/fourstate_eco scripts/fourstate/run.sh
@@ -479,3 +596,9 @@ signoff-channel-eco:
 
 signoff-top-eco:
 	signoff run signoff/fpt_top.toml -D rev=-eco $(SIGNOFF_FLAGS)
+
+signoff-channel-1200-eco:
+	signoff run signoff/fpt_channel_1200.toml -D rev=-eco $(SIGNOFF_FLAGS)
+
+signoff-top-1200-eco:
+	signoff run signoff/fpt_top_1200.toml -D rev=-eco $(SIGNOFF_FLAGS)

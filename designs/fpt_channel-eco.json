@@ -72,10 +72,10 @@
   "flow": {
     "config": "flow/fpt_channel/config.mk",
     "sdc": [
-      "flow/fpt_channel/clock_func.sdc",
-      "flow/fpt_channel/flow_mode.sdc",
+      "flow/fpt_channel/clock_func_1200.sdc",
       "flow/fpt_channel/drivers.sdc",
-      "flow/fpt_channel/ports.sdc"
+      "flow/fpt_channel/ports.sdc",
+      "flow/fpt_channel/flow_mode.sdc"
     ]
   },
   "goal": {

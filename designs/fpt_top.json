@@ -84,7 +84,7 @@
   "flow": {
     "config": "flow/fpt_top/config.mk",
     "sdc": [
-      "flow/fpt_top/clock_func.sdc",
+      "flow/fpt_top/clock_func_1200.sdc",
       "flow/fpt_top/flow_mode.sdc",
       "flow/fpt_top/drivers.sdc",
       "flow/fpt_top/ports.sdc"

@@ -13,7 +13,7 @@ Views
 =====
 
 Each level is delivered with GDS, LEF, Liberty timing views at the slow, typical
-and fast corners, the netlist, SPEF and the SDC of each mode. ``make handoff``
+and fast corners, the netlist, SPEF and the SDC of each mode at each speed grade. ``make handoff``
 collects them in ``build/handoff/base/`` and ``build/handoff/eco/`` once both
 revisions are routed, with a folder for each level. Each Liberty view
 is written in a session with that corner alone, from the clock and port
@@ -52,7 +52,7 @@ Clocks
      - Frequency
      - Notes
    * - ``clk_core``
-     - 1.125 GHz
+     - 1.125 GHz or 1.2 GHz
      - from the ADC front end. Setup uncertainty 27 ps, hold 8 ps. The pin is between channel 3's
        and channel 4's sample pins.
    * - ``hclk``
@@ -74,6 +74,31 @@ Clocks
      - 400 ps input and output delay on clk_core
    * - AHB-Lite
      - 1.25 ns input and output delay on hclk
+
+Speed grades
+------------
+
+One layout serves both grades of clk_core. It is closed at 833.3 ps, and each grade is
+signed off with its own clock constraints. The hand-off folder of each level holds the SDC
+of each mode for each grade, and the other views are the same for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Grade
+     - Functional mode
+     - Shift mode
+   * - 1.125 GHz
+     - ``LEVEL_func.sdc``
+     - ``LEVEL_shift.sdc``
+   * - 1.2 GHz
+     - ``LEVEL_1200_func.sdc``
+     - ``LEVEL_1200_shift.sdc``, the same as at 1.125 GHz
+
+The two functional files differ only in clk_core's period and in the bounds that follow it
+(the crossings between clk_core and hclk, and ``rst_core_n``). The Liberty views of both
+levels hold no period, so they serve both grades.
 
 Resets
 ======

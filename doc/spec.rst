@@ -527,9 +527,9 @@ Clocks
      - Period
      - Use
    * - clk_core
-     - 888.8 ps (1.125 GHz)
+     - 888.8 ps (1.125 GHz) or 833.3 ps (1.2 GHz)
      - samples, timebase, partitions, collector, stream, counters. Setup uncertainty 27 ps,
-       hold 8 ps.
+       hold 8 ps, at both speed grades.
    * - hclk
      - 2.5 ns (400 MHz)
      - register file and the hclk side of ``config_sync``. Setup uncertainty 75 ps, hold 8 ps.
@@ -537,13 +537,19 @@ Clocks
      - 10 ns (100 MHz)
      - both clock ports in scan shift
 
+The block comes in two speed grades of clk_core, 1.125 GHz and 1.2 GHz, with the same
+layout. It is closed at 833.3 ps and signed off at each grade with that grade's clock
+constraints (``clock_func.sdc`` for 1.125 GHz, ``clock_func_1200.sdc`` for 1.2 GHz, at each
+level). Only clk_core's period and the bounds that follow it differ between the two. Shift
+mode has one set of constraints for both grades.
+
 clk_core and hclk are asynchronous. Signals cross between them only through
 ``config_sync`` (settings one way, status and counter snapshots the other, each
 as a hold register with a request and acknowledge handshake) and through
 ``bit_sync`` for single status bits. The data of a hold register is stable for
 at least two destination cycles before its request is seen, so every crossing is
 bounded in the SDC by ``set_max_delay -ignore_clock_latency`` of one clk_core
-period, with its hold check removed.
+period of the grade, with its hold check removed.
 
 In functional mode the paths from ``scan_in`` are bounded by one shift period
 (10 ns). With ``scan_en`` low each pin reaches only the SI pin of its chain's
@@ -839,9 +845,10 @@ Budgets
    * - Item
      - Figure
    * - clock period
-     - 888.8 ps less 27 ps uncertainty is 861.8 ps. With the 5% derate on data and clock paths,
+     - 833.3 ps at the 1.2 GHz grade, at which the layout is closed, less 27 ps uncertainty is
+       806.3 ps (861.8 ps at 1.125 GHz). With the 5% derate on data and clock paths,
        a scan flop (about 70 ps from clock to output, 40 ps setup at SS) and about 10 ps of clock
-       derate, about 700 ps remain for logic, or 20 to 25 LVT gate levels.
+       derate, about 650 ps remain for logic (700 ps at 1.125 GHz), or 19 to 23 LVT gate levels.
    * - SRAM read
      - 218 ps typical-only view, 240 ps with its 10% derate, straight into a flop beside the macro
    * - accumulator loop

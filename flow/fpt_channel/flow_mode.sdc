@@ -13,3 +13,15 @@ set_max_delay 10000 -to [get_ports {scan_out[*]}]
 # from a clean checkout, commit 22f428d). A fanout limit makes the repair split such nets
 # at placement, whatever the estimate.
 set_max_fanout 40 [current_design]
+
+# Register file hold
+# Hold repair after global routing aims at 15 ps, and a register file's write data input read
+# +7.6 ps at FF once routed, so the flow repairs the register files' inputs with 10 ps more
+# hold uncertainty at their write clock pins.
+set_clock_uncertainty -hold 18 [get_pins -hierarchical */u_macro/wclk]
+
+# Port hold
+# Inputs count from the registers' mean clock arrival, which moved by a few ps once the tree
+# was routed, and scan_in[2] read +8.5 ps at FF against the flow's 15 ps. The flow repairs
+# the inputs' hold against an arrival 10 ps earlier.
+set_input_delay {*}$outside -min -10 $inputs

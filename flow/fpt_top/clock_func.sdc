@@ -1,4 +1,4 @@
-# clk_core
+# clk_core, 1.125 GHz grade
 create_clock -name clk_core -period 888.8 [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
@@ -17,3 +17,8 @@ set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk_core] -to [all_r
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks hclk] -to [all_registers -clock clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [all_registers -clock hclk]
 set_false_path -hold -from [get_clocks hclk] -to [all_registers -clock clk_core]
+
+# Reset release
+# rst_core_n is released through reset_sync, so the pin is bounded by one clk_core period
+# and has no hold check (ports.sdc).
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_core_n]

@@ -15,3 +15,8 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to [all_r
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [all_registers -clock clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [all_registers -clock hclk]
 set_false_path -hold -from [get_clocks hclk] -to [all_registers -clock clk_core]
+
+# Reset release
+# rst_core_n keeps the functional bound of the 1.125 GHz grade in shift mode, for both
+# grades. It is tighter than the shift period needs.
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_core_n]

@@ -53,9 +53,9 @@ set_input_delay {*}$core_outside -min 0 $test_controls
 
 # Asynchronous resets
 # rst_core_n and hresetn are asserted at any time and released through reset_sync, so each
-# is bounded by one period of its own clock and has no hold check.
+# is bounded by one period of its own clock (rst_core_n in the clock files, since the bound
+# follows the grade) and has no hold check.
 set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
 set_input_delay {*}$host_outside 0 [get_ports hresetn]
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports {rst_core_n hresetn}]

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Flat timing of fpt_top and its eight partitions at both corners and in both modes
+# Flat timing of fpt_top and its eight partitions at both corners and in both modes, at the
+# 1.125 GHz grade or, with FLAT_GRADE=_1200, at the 1.2 GHz grade
 set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 RESULTS=$ROOT/build/flow/results/asap7
@@ -9,6 +10,12 @@ export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-$RESULTS/fpt_top/base/6_final.spef}
 export FLAT_PARTITION_NETLIST=${FLAT_PARTITION_NETLIST:-$RESULTS/fpt_channel/base/6_final.v}
 export FLAT_PARTITION_SPEF=${FLAT_PARTITION_SPEF:-$RESULTS/fpt_channel/base/6_final.spef}
 export FLAT_SDC_DIR=${FLAT_SDC_DIR:-$ROOT/flow/fpt_top}
+export FLAT_GRADE=${FLAT_GRADE:-}
+case $FLAT_GRADE in
+  "") GRADE_NAME="1.125 GHz" ;;
+  _1200) GRADE_NAME="1.2 GHz" ;;
+  *) echo "FAIL: unknown grade $FLAT_GRADE"; exit 1 ;;
+esac
 OUT=${FLAT_OUT:-$ROOT/build/flat/report}
 THREADS=${FLAT_THREADS:-2}
 SESSIONS=${FLAT_SESSIONS:-slow_func slow_shift fast_func fast_shift}
@@ -36,7 +43,7 @@ status=0
       printf "%-6s %-6s %10s\n" "${session%_*}" "${session#*_}" "no result"
     fi
   done
-  echo "Times in ps. Paths and logs: $OUT/CORNER_MODE/"
+  echo "Grade: $GRADE_NAME. Times in ps. Paths and logs: $OUT/CORNER_MODE/"
 } | tee "$OUT/summary.txt"
 
 # Every warning fails the session, since the SPEF reader reports a net, pin or instance

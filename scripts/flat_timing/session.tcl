@@ -25,7 +25,14 @@ proc read_file {path} {
 foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PARTITION_NETLIST FLAT_PARTITION_SPEF} {
   require $::env($name)
 }
-foreach name [list clock_$mode mode_$mode drivers ports] {
+# The functional clock file follows the speed grade (FLAT_GRADE, empty or _1200), and
+# shift mode has one clock file for both grades.
+set clock_file clock_$mode
+if {$mode eq "func"} {
+  append clock_file $::env(FLAT_GRADE)
+}
+set sdc_files [list $clock_file mode_$mode drivers ports]
+foreach name $sdc_files {
   require $::env(FLAT_SDC_DIR)/$name.sdc
 }
 
@@ -100,7 +107,7 @@ if {$unannotated > 0} {
 # The top's constraints of the mode, read with the tree built, so that the port budgets
 # count from the mean clock arrival as in sign-off.
 set ::clock_tree_built 1
-foreach name [list clock_$mode mode_$mode drivers ports] {
+foreach name $sdc_files {
   read_sdc $::env(FLAT_SDC_DIR)/$name.sdc
 }
 set_propagated_clock [all_clocks]
