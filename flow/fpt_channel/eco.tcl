@@ -13,10 +13,16 @@ set_propagated_clock [all_clocks]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+
+# Wires of the base, for the comparison after routing
+source $::env(FLOW_DIR)/common/wire_compare.tcl
+set base_wires [wire_signatures $block]
+
 set eco_new_insts {}
 set eco_moved_pins {}
 set eco_old_nets {}
 set eco_touched_nets {}
+set eco_swept_nets {}
 
 # Patch commands
 # Names that came from escaped Verilog identifiers keep their brackets escaped in the
@@ -113,6 +119,8 @@ proc eco_sweep {} {
       }
     }
     puts "ECO: removing [$inst getName] ([[$inst getMaster] getName]), which drives nothing"
+    lappend ::eco_swept_nets [$net getName]
+    set ::eco_touched_nets [lsearch -all -inline -not -exact $::eco_touched_nets $net]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
     incr swept
@@ -177,6 +185,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: [llength $moved] existing cells moved by legalisation"
+
+# A moved cell would take its nets, the clock leaf among them, out of their wires.
+if {[llength $moved] > 0} {
+  error "ECO: legalisation moved [join [lmap inst $moved {$inst getName}] {, }]"
+}
 foreach inst $eco_new_insts {
   set box [$inst getBBox]
   puts [format "ECO: %s %s at (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] \
@@ -207,13 +220,6 @@ if {$worst_setup < 0 || $worst_hold < 0} {
 }
 
 # Routing of the changed nets
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      lappend eco_touched_nets [$iterm getNet]
-    }
-  }
-}
 set rerouted 0
 foreach net [lsort -unique $eco_touched_nets] {
   set wire [$net getWire]
@@ -225,32 +231,67 @@ foreach net [lsort -unique $eco_touched_nets] {
 puts "ECO: wires of $rerouted nets destroyed, [llength [lsort -unique $eco_touched_nets]] nets to route"
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-
-# The router can stop on a pin without access point (DRT-1231) on nets that the ECO did not
-# touch. Their wires are then destroyed as well and the routing runs once more.
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match "*DRT-1231*" $message]} {
-    error $message
-  }
-  puts "ECO: $message"
-  foreach word [regexp -all -inline {[^\s()]+} $message] {
-    set word [string trimright $word .,:]
-    set net [eco_find Net $word]
-    if {$net eq "NULL" && [string first / $word] > 0} {
-      set inst [eco_find Inst [file dirname $word]]
-      if {$inst ne "NULL" && [$inst findITerm [file tail $word]] ne "NULL"} {
-        set net [[$inst findITerm [file tail $word]] getNet]
-      }
-    }
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      puts "ECO: destroying the wires of [$net getName]"
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route {*}$route_args
+# The clock trunk's non-default rule is taken off for the routing and put back after it.
+# The trunk's pin connections carry no rule in the base wires, and neighbours stand at the
+# default spacing from them. A second detailed_route holds them to the rule all the same,
+# finds 25 spacing violations against the rails and two neighbours, and reroutes the trunk
+# and eight signal nets next to it, with no edit at all as well. The rule only doubles the
+# spacing, so the trunk's shapes are the same without it, and the new wires are checked
+# against it after the routing.
+proc eco_geometry {net} {
+  lsearch -all -inline -not -regexp [wire_shapes $net] {^(path|rule) }
 }
+
+set ruled_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend ruled_nets [list $net [$net getNonDefaultRule] [wire_record $net] [eco_geometry $net]]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "ECO: rule taken off [llength $ruled_nets] nets for the routing"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+
+set eco_net_names [lsort -unique [concat [lmap net $eco_touched_nets {$net getName}] $eco_swept_nets]]
+
+# The router writes the trunk's wires again without their rule. Where their shapes are
+# unchanged, the base wires with their rule are written back, and any other change is left
+# for the comparison below to report.
+foreach entry $ruled_nets {
+  lassign $entry net rule steps geometry
+  $net setNonDefaultRule $rule
+  if {[eco_geometry $net] eq $geometry} {
+    wire_replay $net $steps
+  } else {
+    puts "ECO: the router changed the wires of [$net getName]"
+  }
+}
+
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+# Wires against the base
+# Only the nets of the new gates and of the moved pins may have new wires. The list is kept
+# for the standalone check (wire_check.tcl).
+set stream [open $::env(REPORTS_DIR)/6_0_eco_nets.txt w]
+puts $stream [join $eco_net_names \n]
+close $stream
+set forbidden [wire_compare $base_wires [wire_signatures $block] $eco_net_names [wire_clock_nets $block] \
+  $::env(REPORTS_DIR)/6_0_eco_wires.rpt]
+set stream [open $::env(REPORTS_DIR)/6_0_eco_wires.rpt]
+puts -nonewline [read $stream]
+close $stream
+if {[llength $forbidden] > 0} {
+  error "ECO: wires changed outside the ECO's nets or on the clock network: [join $forbidden {, }]"
+}
+
+set faults [wire_rule_clearance $block $eco_net_names]
+foreach fault $faults {
+  puts "ECO: closer than the rule allows: $fault"
+}
+if {[llength $faults] > 0} {
+  error "ECO: [llength $faults] new wires stand closer to a ruled clock net than its spacing"
+}
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
