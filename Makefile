@@ -181,7 +181,8 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fpt_top/config.mk \
 TOP_RESULTS = $(BUILD)/results/asap7/fpt_top/base
 TOP_PLACED = $(TOP_RESULTS)/3_3_place_gp.odb
 
-$(BUILD)/fpt_top/flow.sdc: flow/fpt_top/clock_func$(FLOW_GRADE).sdc flow/fpt_top/flow_mode.sdc flow/fpt_top/drivers.sdc flow/fpt_top/ports.sdc
+$(BUILD)/fpt_top/flow.sdc: flow/fpt_top/clock_func$(FLOW_GRADE).sdc flow/fpt_top/drivers.sdc flow/fpt_top/ports.sdc \
+	flow/fpt_top/flow_mode.sdc
 	mkdir -p $(dir $@)
 	cat $^ > $@
 
@@ -277,8 +278,9 @@ handoff:
 # Full rebuild to GDS at both levels and both revisions, the sign-off command on each level,
 # revision and speed grade, and our own checks. Each stage starts once its inputs exist, so the
 # revised partition and the partitions' checks run beside the top's layout, which is the
-# longest path. The checks run at a lower priority than the layout. Every step runs even when
-# an earlier check fails, and the target fails at the end.
+# longest path. The layout steps run one at a time with their own thread counts, and the checks
+# at a lower priority. Every step runs even when an earlier check fails, and the target fails
+# at the end.
 .PHONY: full-signoff full-channel full-top full-eco-sources full-channel-eco full-top-eco full-handoff \
 	so-channel so-channel-1200 so-channel-eco so-channel-1200-eco so-top so-top-1200 so-top-eco \
 	so-top-1200-eco checks-channel checks-channel-eco checks-top checks-top-eco
@@ -286,37 +288,38 @@ handoff:
 SIGNOFF_JOBS := 6
 CHECKS = nice -n 10 $(MAKE) -k -j1
 
-# SIGNOFF_RECORD=--record writes each run's figures to runs/signoff.csv as well.
-SIGNOFF_RECORD ?=
+# Each run applies the release bars. RELEASE_FLAGS=--record writes the runs' figures to
+# runs/signoff.csv instead, since a release run compares them with that file.
+RELEASE_FLAGS ?= --release
 
 signoff:
-	$(MAKE) -k -j$(SIGNOFF_JOBS) full-signoff SIGNOFF_FLAGS="--release $(SIGNOFF_RECORD)"
+	$(MAKE) -k -j$(SIGNOFF_JOBS) full-signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)"
 
 full-signoff: full-handoff so-top so-top-1200 so-top-eco so-top-1200-eco so-channel so-channel-1200 \
 	so-channel-eco so-channel-1200-eco checks-channel checks-channel-eco checks-top checks-top-eco
 
 full-channel:
-	$(MAKE) channel-route
-	$(MAKE) channel-abstract CHANNEL_ABSTRACT_STAGE=6_final
+	$(MAKE) -j1 channel-route
+	$(MAKE) -j1 channel-abstract CHANNEL_ABSTRACT_STAGE=6_final
 
 full-top: full-channel
-	$(MAKE) top-route CHANNEL_ABSTRACT_STAGE=6_final
-	$(MAKE) top-abstract CHANNEL_ABSTRACT_STAGE=6_final
+	$(MAKE) -j1 top-route CHANNEL_ABSTRACT_STAGE=6_final
+	$(MAKE) -j1 top-abstract CHANNEL_ABSTRACT_STAGE=6_final
 
 full-eco-sources:
-	$(MAKE) eco-sources
+	$(MAKE) -j1 eco-sources
 
 full-channel-eco: full-channel full-eco-sources
-	$(MAKE) channel-eco-synth
-	$(MAKE) channel-eco
-	$(MAKE) channel-eco-abstract
+	$(MAKE) -j1 channel-eco-synth
+	$(MAKE) -j1 channel-eco
+	$(MAKE) -j1 channel-eco-abstract
 
 full-top-eco: full-top full-channel-eco
-	$(MAKE) top-eco
-	$(MAKE) top-eco-abstract
+	$(MAKE) -j1 top-eco
+	$(MAKE) -j1 top-eco-abstract
 
 full-handoff: full-top-eco
-	$(MAKE) handoff
+	$(MAKE) -j1 handoff
 
 # Sign-off runs. A top's run reads its partition's report, and the summed drops read both.
 # The tops' runs go two at a time, one for each grade.

@@ -85,9 +85,9 @@
     "config": "flow/fpt_top/config.mk",
     "sdc": [
       "flow/fpt_top/clock_func_1200.sdc",
-      "flow/fpt_top/flow_mode.sdc",
       "flow/fpt_top/drivers.sdc",
-      "flow/fpt_top/ports.sdc"
+      "flow/fpt_top/ports.sdc",
+      "flow/fpt_top/flow_mode.sdc"
     ]
   },
   "goal": {

@@ -349,3 +349,63 @@ figures only show where hold buffers will go.
      - 0 router violations, deck passed
      - 5,616
      - `Release 1.0: both revisions built and signed off in one run <release-1.rst>`_
+   * - grade-1
+     - fpt_channel
+     - GDS at 833.3 ps (1.2 GHz grade), signed off at both grades but for hold
+     - +48.1 (1.2 GHz), +103.7 (1.125 GHz) at sign-off
+     - 0
+     - +7.6 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 3,742
+     - `Both levels at 833.3 ps <grade-1.rst>`_
+   * - grade-1
+     - fpt_top
+     - GDS at 833.3 ps on grade-1's partition, 1.2 GHz sign-off run
+     - +41.6 at sign-off (1.2 GHz)
+     - 0
+     - +1.3 at sign-off (FF)
+     - 0
+     - 0 router violations, 1 deck marker (V1.S.2)
+     - 5,630
+     - `Both levels at 833.3 ps <grade-1.rst>`_
+   * - grade-2
+     - fpt_channel
+     - GDS, hold margin at the register files
+     - +37.0 at sign-off (1.2 GHz)
+     - 0
+     - +8.5 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 3,749
+     - `Partition hold margins <grade-2.rst>`_
+   * - grade-3
+     - fpt_channel
+     - GDS, hold margin at the inputs as well; SIGNOFF PASS at both grades (recorded)
+     - +38.0 (1.2 GHz), +93.5 (1.125 GHz) at sign-off
+     - 0
+     - +13.3 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 3,755
+     - `Partition hold margins <grade-2.rst>`_
+   * - eco-3
+     - fpt_channel-eco
+     - GDS, layout ECO on grade-3's partition; SIGNOFF PASS at both grades (recorded)
+     - +37.9 at sign-off (1.2 GHz)
+     - 0
+     - +13.3 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 3,755
+     - `The ECO leaves every untouched wire as it was <eco-3.rst>`_
+   * - bench-eco-2
+     - fpt_channel-eco
+     - mutants only, patience = 3
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - `The revised partition's dividing mutant with patience <bench-eco-2.rst>`_

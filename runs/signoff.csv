@@ -1,33 +1,62 @@
 name,figure,value
 fpt_channel,bench_pulse_cycles,256
 fpt_channel,bench_report_latency_cycles,186
-fpt_channel,cell_area_um2,3733.89
+fpt_channel,cell_area_um2,3754.6
 fpt_channel,core_area_um2,9823.89
 fpt_channel,die_area_um2,10132.3
 fpt_channel,excepted_endpoints,0
 fpt_channel,exceptions,4
-fpt_channel,hold_slack_ns,0.010037
+fpt_channel,hold_slack_ns,0.013307
 fpt_channel,period_ns,0.8888
-fpt_channel,power_mw,45.575
-fpt_channel,setup_slack_ns,0.053247
+fpt_channel,power_mw,45.6892
+fpt_channel,setup_slack_ns,0.093504
 fpt_channel,synth_cells,26034
 fpt_channel,timed_endpoints,17540
-fpt_channel,wire_length_um,150770
+fpt_channel,wire_length_um,152148
 fpt_channel-eco,bench_pulse_cycles,256
 fpt_channel-eco,bench_report_latency_cycles,186
-fpt_channel-eco,cell_area_um2,3734.24
+fpt_channel-eco,cell_area_um2,3754.95
 fpt_channel-eco,core_area_um2,9823.89
 fpt_channel-eco,die_area_um2,10132.3
 fpt_channel-eco,eco_cells,4
 fpt_channel-eco,excepted_endpoints,0
 fpt_channel-eco,exceptions,4
-fpt_channel-eco,hold_slack_ns,0.009118
+fpt_channel-eco,hold_slack_ns,0.013307
 fpt_channel-eco,period_ns,0.8888
-fpt_channel-eco,power_mw,45.5766
-fpt_channel-eco,setup_slack_ns,0.053507
+fpt_channel-eco,power_mw,45.6909
+fpt_channel-eco,setup_slack_ns,0.093421
 fpt_channel-eco,synth_cells,26036
 fpt_channel-eco,timed_endpoints,17540
-fpt_channel-eco,wire_length_um,150918
+fpt_channel-eco,wire_length_um,152296
+fpt_channel_1200,bench_pulse_cycles,256
+fpt_channel_1200,bench_report_latency_cycles,186
+fpt_channel_1200,cell_area_um2,3754.6
+fpt_channel_1200,core_area_um2,9823.89
+fpt_channel_1200,die_area_um2,10132.3
+fpt_channel_1200,excepted_endpoints,0
+fpt_channel_1200,exceptions,4
+fpt_channel_1200,hold_slack_ns,0.013307
+fpt_channel_1200,period_ns,0.8333
+fpt_channel_1200,power_mw,47.0056
+fpt_channel_1200,setup_slack_ns,0.038004
+fpt_channel_1200,synth_cells,26034
+fpt_channel_1200,timed_endpoints,17540
+fpt_channel_1200,wire_length_um,152148
+fpt_channel_1200-eco,bench_pulse_cycles,256
+fpt_channel_1200-eco,bench_report_latency_cycles,186
+fpt_channel_1200-eco,cell_area_um2,3754.95
+fpt_channel_1200-eco,core_area_um2,9823.89
+fpt_channel_1200-eco,die_area_um2,10132.3
+fpt_channel_1200-eco,eco_cells,4
+fpt_channel_1200-eco,excepted_endpoints,0
+fpt_channel_1200-eco,exceptions,4
+fpt_channel_1200-eco,hold_slack_ns,0.013307
+fpt_channel_1200-eco,period_ns,0.8333
+fpt_channel_1200-eco,power_mw,47.0074
+fpt_channel_1200-eco,setup_slack_ns,0.037921
+fpt_channel_1200-eco,synth_cells,26036
+fpt_channel_1200-eco,timed_endpoints,17540
+fpt_channel_1200-eco,wire_length_um,152296
 fpt_top,bench_pulse_cycles,256
 fpt_top,bench_report_latency_cycles,186
 fpt_top,cell_area_um2,5616.32

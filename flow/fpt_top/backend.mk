@@ -19,9 +19,13 @@ export TOP_SDC = $(FLOW_SDC)
 
 # Timing repair
 # The flow reads one extracted corner at the end and sign-off each corner on its own, so
-# hold is repaired with some margin.
+# hold is repaired with some margin. At 15 ps the routed top read +1.3 ps at FF on a register
+# behind the status clock gate's balance chain (run grade-1), so detailed routing took up to
+# 14 ps from what global routing had left. At 30 ps, repair after the tree added 14,045 hold
+# buffers and still left -116 ps on scan inputs that it could not repair (RSZ-0064), so
+# the top aims 25.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 25
 
 # Global routing
 # Ahead of it, register clock pins over CLOCK_LEAF_REACH um from their leaf buffer get a
