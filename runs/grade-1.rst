@@ -115,7 +115,7 @@ SS but hold +1.3 ps at FF, and one DRC marker. The worst hold paths:
 
 The flow's own session on the routed top reads the same +1.3 ps, while it had repaired hold to
 15 ps after global routing, so detailed routing took up to 14 ps from these paths (release 1.0's
-top lost 5). Run grade-4 raises the top's ``HOLD_SLACK_MARGIN`` to 30 ps.
+top lost 5). Run grade-4 raises the top's hold margin.
 
 The DRC marker is one V1 pair at (570.19, 12.25) in the top's spine::
 

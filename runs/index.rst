@@ -409,3 +409,13 @@ figures only show where hold buffers will go.
      - not routed
      - not recorded
      - `The revised partition's dividing mutant with patience <bench-eco-2.rst>`_
+   * - grade-4
+     - fpt_top
+     - GDS at 833.3 ps, 25 ps hold margin and 10 ps more at the inputs; SIGNOFF PASS at both grades (recorded)
+     - +14.7 (1.2 GHz), +70.2 (1.125 GHz) at sign-off
+     - 0
+     - +3.5 at sign-off (FF), under the +10 ps target
+     - 0
+     - 0 router violations, deck passed
+     - 6,358
+     - `The top at 833.3 ps with more hold margin <grade-4.rst>`_

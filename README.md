@@ -8,7 +8,7 @@ the leading edge to 1/64 bin with an early-late loop. Each channel sends one rep
 OpenROAD-flow-scripts as eight hardened receive-channel partitions (`fpt_channel`, six 128x64 register
 files each) under a top level (`fpt_top`).
 
-![Routed top of run grade-1 without its supply layers: the eight partitions with their two register-file columns each, and the spine with the clock trunk](runs/images/fpt_top_grade1_floorplan.png)
+![Routed top of run grade-4 without its supply layers: the eight partitions with their two register-file columns each, and the spine with the clock trunk](runs/images/fpt_top_grade4_floorplan.png)
 
 **Release 1.1** (in progress) adds a 1.2 GHz grade of clk_core (833.3 ps). One layout of each
 revision is closed at 833.3 ps and signed off at both grades, each against its own locked limits
@@ -31,8 +31,8 @@ background mask registers, nothing moved, the partition's pins and the top's own
 
 ## Release 1.1
 
-The layout is closed at 833.3 ps, the 1.2 GHz grade, and the same layout is signed off at both
-grades. Run grade-1 set the flow's constraints to 833.3 ps, which closed setup at both levels by
+The layout is built at 833.3 ps, the 1.2 GHz grade, and the same layout passes sign-off at both
+grades in the runs so far, but the top misses its own hold target. Run grade-1 set the flow's constraints to 833.3 ps, which closed setup at both levels by
 repair alone. Hold then fell short of the +10 ps that both levels keep, so the flow now adds hold
 margin where the routed layouts lost it (runs grade-2 and grade-3 in the partition, grade-4 at
 the top). The ECO stage now leaves every untouched net's wires exactly as they were and stops
@@ -43,21 +43,28 @@ otherwise (run eco-3).
 | Partition, base | SIGNOFF PASS | PASS, setup +93.5 ps (SS), hold +13.3 ps (FF) | PASS, setup +38.0 ps, hold +13.3 ps | grade-3 |
 | Partition, revised | SIGNOFF PASS, at most 200 cells added or moved | PASS, setup +93.4 ps, hold +13.3 ps, 4 cells added | PASS, setup +37.9 ps, hold +13.3 ps | eco-3 |
 | Partition power (workload, TT) | recorded | 45.7 mW | 47.0 mW | grade-3 |
-| Partition static drop, worst rail | 0.5% | 0.284% (VDD) | 0.302% | grade-3 |
-| Top, base | SIGNOFF PASS, hold at least +10 ps | not run | setup +41.6 ps, hold +1.3 ps, one DRC marker | grade-1 |
-| SLVT share | at most 28% | partition 13.6%, top 9.3% | (same layout) | grade-3, grade-1 |
+| Partition static drop, worst rail | 0.5% | 0.284% (VDD) | 0.302% (VDD) | grade-3 |
+| Top, base | SIGNOFF PASS, hold at least +10 ps | PASS, setup +70.2 ps, hold +3.5 ps (FF), target missed | PASS, setup +14.7 ps, hold +3.5 ps, target missed | grade-4 |
+| Top power (workload, TT, whole block) | recorded | 381.1 mW | 392.6 mW | grade-4 |
+| Top static drop, worst rail | 2.5% | 2.014% (VDD) | 2.072% (VDD) | grade-4 |
+| Summed drop of both levels (own check) | 3% per rail | VDD 2.298%, VSS 2.181% | VDD 2.375%, VSS 2.253% | grade-4 |
+| SLVT share | at most 28% | partition 13.6%, top 7.1% | (same layout) | grade-3, grade-4 |
+| Cells placed and routed | recorded | partition 27,596, top 41,650 | (same layout) | grade-3, grade-4 |
 
-These runs were made in the working tree, before the commit that records them, and their figures
-are written to `runs/signoff.csv` (`--record`) for the partition's four configurations. What is
-left for release 1.1:
+These runs were made in the working tree, before the commit that records them, and the figures of
+six configurations are written to `runs/signoff.csv` (`--record`). The two revised tops
+(`fpt_top-eco`, `fpt_top_1200-eco`) have not been recorded on this layout yet. What is left for
+release 1.1:
 
-- The top's hold at FF: run grade-1's top read +1.3 ps behind the status clock gate and +1.8 ps on
-  41 sample inputs. Run grade-4 repairs the top with 25 ps of hold margin and 10 ps more at the
-  inputs.
-- The four configurations of the top, with their figures recorded, and the flat timing and summed
-  drops at both grades on the new layout.
+- The top's hold at FF is +3.5 ps at sign-off at both grades, under the +10 ps that both levels
+  keep (`signoff/pending`). Run grade-1's top read +1.3 ps. Run grade-4 repaired the inputs, but the
+  registers behind clock gates lose up to 21 ps of hold in detailed routing whatever margin
+  repair aims at, and the larger margin cost about ten thousand hold buffers. The next attempt
+  repairs hold on the routed database.
+- The revised tops' sign-off runs, and flat timing at both grades on the new layout (it was
+  running when these figures were written down).
 - One `make signoff` from a clean checkout, which now builds both revisions and runs all eight
-  configurations and the own checks as a pipeline (`SIGNOFF_JOBS` = 6), and the release record.
+  configurations and the own checks as one make graph, and the release record.
 
 ## Release 1.0 targets and results
 
