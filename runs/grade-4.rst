@@ -83,3 +83,23 @@ The DRC deck passed on the windows that it drew (231 of 1,155), and run grade-1'
 did not come back. Hold stays 6.5 ps under the +10 ps target, which stands in ``signoff/pending``.
 Against run grade-1 setup at 1.2 GHz fell from +41.6 to +14.7 ps, since the hold buffers lie on
 the paths too.
+
+Flat timing
+===========
+
+Flat timing of the top with its eight partitions at 1.2 GHz (``make flat-timing-1200``) fails.
+Its shift-mode sessions ended::
+
+   ROW slow shift 180.8 0.0 34.2 0.0 0
+   ROW fast shift 466.7 0.0 -2.1 -2.8 0
+
+The fast session's two misses cross the partition's edge, from the top's sample delay line into
+channel 4's input registers::
+
+   u_distribution/g_channel[4].sample_delay[5][0] -> u_channel4/in_data[0]   -2.1
+   u_distribution/g_channel[4].sample_delay[5][2] -> u_channel4/in_data[2]   -0.7
+
+Both levels pass their own sign-off runs, so the partition's timing view and the flat netlist
+disagree on these inputs by more than the margins. The cause is not found yet, and the item stands
+in ``signoff/pending``. The functional-mode sessions were still running, on a machine loaded by two
+sign-off runs, when this record was written.

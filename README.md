@@ -48,6 +48,7 @@ otherwise (run eco-3).
 | Top power (workload, TT, whole block) | recorded | 381.1 mW | 392.6 mW | grade-4 |
 | Top static drop, worst rail | 2.5% | 2.014% (VDD) | 2.072% (VDD) | grade-4 |
 | Summed drop of both levels (own check) | 3% per rail | VDD 2.298%, VSS 2.181% | VDD 2.375%, VSS 2.253% | grade-4 |
+| Flat timing (own check) | no violation | not run yet | shift mode: setup +180.8 ps (SS), hold -2.1 ps (FF) into channel 4's inputs, fails; func mode not finished | grade-4 |
 | SLVT share | at most 28% | partition 13.6%, top 7.1% | (same layout) | grade-3, grade-4 |
 | Cells placed and routed | recorded | partition 27,596, top 41,650 | (same layout) | grade-3, grade-4 |
 
@@ -61,8 +62,11 @@ release 1.1:
   registers behind clock gates lose up to 21 ps of hold in detailed routing whatever margin
   repair aims at, and the larger margin cost about ten thousand hold buffers. The next attempt
   repairs hold on the routed database.
-- The revised tops' sign-off runs, and flat timing at both grades on the new layout (it was
-  running when these figures were written down).
+- Flat timing fails at 1.2 GHz in shift mode at FF: -2.1 ps from the top's sample delay line into
+  channel 4's input registers, a path that both levels' own sign-off runs pass (run grade-4,
+  `signoff/pending`). Its cause is not found yet. The functional sessions and the 1.125 GHz run
+  had not finished.
+- The revised tops' sign-off runs on the new layout.
 - One `make signoff` from a clean checkout, which now builds both revisions and runs all eight
   configurations and the own checks as one make graph, and the release record.
 
@@ -199,8 +203,8 @@ from a report, a review finding or a failing test, and the revised design (ECO) 
 
 ## Open items
 
-- Release 1.1 is not signed off: the top at 833.3 ps is not closed for hold yet, and no
-  `make signoff` of the new layout has run (section Release 1.1).
+- Release 1.1 is not signed off: the top misses its hold target, flat timing fails across the
+  partition's edge, and no `make signoff` of the new layout has run (section Release 1.1).
 - The ECO stage stops when a new wire runs closer to the trunk than the trunk's rule allows. Run
   eco-3 found no way to reroute such a wire that the router followed, so on a base where that
   happens the stage stops rather than pass.
