@@ -103,3 +103,7 @@ Both levels pass their own sign-off runs, so the partition's timing view and the
 disagree on these inputs by more than the margins. The cause is not found yet, and the item stands
 in ``signoff/pending``. The functional-mode sessions were still running, on a machine loaded by two
 sign-off runs, when this record was written.
+
+The revised top at 1.2 GHz (``fpt_top_1200-eco``, this top with run eco-3's partition) passes too,
+frozen check included (30 passed, recorded), with the same setup and hold. Its run at 1.125 GHz was
+stopped when the machine's memory ran low beside the flat timing sessions, and has not run again.

@@ -102,3 +102,18 @@ fpt_top_1200,setup_slack_ns,0.014667
 fpt_top_1200,synth_cells,23238
 fpt_top_1200,timed_endpoints,39810
 fpt_top_1200,wire_length_um,289133
+fpt_top_1200-eco,bench_pulse_cycles,256
+fpt_top_1200-eco,bench_report_latency_cycles,186
+fpt_top_1200-eco,cell_area_um2,6357.55
+fpt_top_1200-eco,core_area_um2,111957
+fpt_top_1200-eco,die_area_um2,113775
+fpt_top_1200-eco,excepted_endpoints,2458
+fpt_top_1200-eco,exceptions,17
+fpt_top_1200-eco,hold_slack_ns,0.003535
+fpt_top_1200-eco,max_delays_ns,14.2221
+fpt_top_1200-eco,period_ns,0.8333
+fpt_top_1200-eco,power_mw,392.618
+fpt_top_1200-eco,setup_slack_ns,0.014667
+fpt_top_1200-eco,synth_cells,23238
+fpt_top_1200-eco,timed_endpoints,39810
+fpt_top_1200-eco,wire_length_um,289133

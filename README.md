@@ -45,6 +45,7 @@ otherwise (run eco-3).
 | Partition power (workload, TT) | recorded | 45.7 mW | 47.0 mW | grade-3 |
 | Partition static drop, worst rail | 0.5% | 0.284% (VDD) | 0.302% (VDD) | grade-3 |
 | Top, base | SIGNOFF PASS, hold at least +10 ps | PASS, setup +70.2 ps, hold +3.5 ps (FF), target missed | PASS, setup +14.7 ps, hold +3.5 ps, target missed | grade-4 |
+| Top, revised | SIGNOFF PASS, the top frozen | not run on this layout | PASS, setup +14.7 ps, hold +3.5 ps, frozen check passed | grade-4 |
 | Top power (workload, TT, whole block) | recorded | 381.1 mW | 392.6 mW | grade-4 |
 | Top static drop, worst rail | 2.5% | 2.014% (VDD) | 2.072% (VDD) | grade-4 |
 | Summed drop of both levels (own check) | 3% per rail | VDD 2.298%, VSS 2.181% | VDD 2.375%, VSS 2.253% | grade-4 |
@@ -53,8 +54,8 @@ otherwise (run eco-3).
 | Cells placed and routed | recorded | partition 27,596, top 41,650 | (same layout) | grade-3, grade-4 |
 
 These runs were made in the working tree, before the commit that records them, and the figures of
-six configurations are written to `runs/signoff.csv` (`--record`). The two revised tops
-(`fpt_top-eco`, `fpt_top_1200-eco`) have not been recorded on this layout yet. What is left for
+seven configurations are written to `runs/signoff.csv` (`--record`). The revised top at 1.125 GHz
+(`fpt_top-eco`) has not run on this layout, and its rows are still release 1.0's. What is left for
 release 1.1:
 
 - The top's hold at FF is +3.5 ps at sign-off at both grades, under the +10 ps that both levels
@@ -66,7 +67,7 @@ release 1.1:
   channel 4's input registers, a path that both levels' own sign-off runs pass (run grade-4,
   `signoff/pending`). Its cause is not found yet. The functional sessions and the 1.125 GHz run
   had not finished.
-- The revised tops' sign-off runs on the new layout.
+- The revised top's sign-off run at 1.125 GHz on the new layout.
 - One `make signoff` from a clean checkout, which now builds both revisions and runs all eight
   configurations and the own checks as one make graph, and the release record.
 
