@@ -161,7 +161,8 @@ CHANNEL_VIEWS = $(CHANNEL_RESULTS)/fpt_channel.lef \
 	$(foreach corner,WC TC BC,$(CHANNEL_RESULTS)/fpt_channel_$(corner).lib)
 CHANNEL_VIEW_SDC = $(CURDIR)/flow/fpt_channel/clock_func$(FLOW_GRADE).sdc $(CURDIR)/flow/fpt_channel/ports.sdc
 
-$(CHANNEL_VIEWS) &: $(CHANNEL_RESULTS)/$(CHANNEL_ABSTRACT_STAGE).odb $(CHANNEL_VIEW_SDC)
+$(CHANNEL_VIEWS) &: $(CHANNEL_RESULTS)/$(CHANNEL_ABSTRACT_STAGE).odb $(CHANNEL_VIEW_SDC) \
+	flow/common/abstract.tcl flow/common/view_checks.tcl
 	for corner in WC TC BC; do \
 	  $(CHANNEL_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNERS=$$corner ABSTRACT_STAGE=$(CHANNEL_ABSTRACT_STAGE) VIEW_SDC="$(CHANNEL_VIEW_SDC)" || exit 1; \

@@ -26,7 +26,18 @@ foreach sdc $::env(VIEW_SDC) {
 }
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set lib $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -scene $corner $lib
+
+# The input checks with the derates counted in (view_checks.tcl)
+source [file join [file dirname [info script]] view_checks.tcl]
+set derated [view_checks_measure]
+unset_timing_derate
+set plain [view_checks_measure]
+set patched [view_checks_patch $lib $derated $plain]
+puts "view_checks: $patched input constraints of $lib carry the derates;\
+  largest difference between write_timing_model and the measure without derates\
+  [format %.2f $::view_checks_max_mismatch] ps"
 if {$corner eq "WC"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }
