@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	channel-synth channel-floorplan channel-place channel-size channel-check channel-check-bad \
 	channel-timing channel-image channel-early channel-abstract channel-route \
 	top-synth top-floorplan top-place top-timing top-image top-floorplan-image top-check top-early \
-	top-route top-abstract handoff signoff signoff-channel signoff-top signoff-channel-1200 \
+	top-route top-hold top-abstract handoff signoff signoff-channel signoff-top signoff-channel-1200 \
 	signoff-top-1200 flat-timing-1200 ir-sum-1200 \
 	channel-scan-flush channel-scan-flush-bad top-scan-flush top-check-bad own-checks flat-timing \
 	flat-timing-bad ir-sum ir-sum-bad channel-vt-final top-vt-final clean
@@ -238,7 +238,18 @@ TOP_BACKEND = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fpt_top/backend.mk \
 	FLOW_SDC=$(BUILD)/fpt_top/flow.sdc
 
 top-route: $(BUILD)/fpt_top/flow.sdc $(CHANNEL_VIEWS)
-	$(TOP_BACKEND) $(TOP_RESULTS)/6_final.gds
+	$(TOP_BACKEND) $(TOP_RESULTS)/5_route.odb
+	$(MAKE) top-hold
+
+# Hold repair on the detailed routes' parasitics (hold_eco.tcl), then the final report and GDS.
+# Its margin is the +10 ps that both levels keep at sign-off and 4 ps for the routing of the
+# new buffers' nets.
+HOLD_ECO_MARGIN := 14
+
+top-hold:
+	$(TOP_BACKEND) run RUN_SCRIPT=$(FLOW_DIR)/fpt_top/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold \
+	  HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN)
+	$(TOP_BACKEND) do-6_report do-gds
 
 # Timing views of the top for integration, one session for each corner
 TOP_VIEW_SDC = $(CURDIR)/flow/fpt_top/clock_func$(FLOW_GRADE).sdc $(CURDIR)/flow/fpt_top/ports.sdc

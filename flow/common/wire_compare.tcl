@@ -274,7 +274,8 @@ proc wire_rule_clearance {block names} {
 }
 
 # A net's wire as a list of encoder steps, and the wire written again from such a list.
-# Only what the detailed router writes is handled: paths, points, vias, patches and rules.
+# Only what the detailed router writes is handled: paths and their branches, points, vias,
+# patches, pin connections and rules.
 proc wire_record {net} {
   set wire [$net getWire]
   set decoder [odb::new_dbWireDecoder]
@@ -284,6 +285,12 @@ proc wire_record {net} {
     switch $opcode {
       0 {
         lappend steps [list path [$decoder getLayer] [$decoder getWireType]]
+      }
+      1 - 2 - 3 {
+        # A branch from an earlier point or via, named by its index in the wire's data. The
+        # replay writes the same steps in the same order, so the index is the same there.
+        set kind [dict get {1 junction 2 short 3 virtual} $opcode]
+        lappend steps [list $kind [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]]
       }
       4 {
         lappend steps [list point {*}[$decoder getPoint]]
@@ -300,6 +307,12 @@ proc wire_record {net} {
       8 {
         set index [$decoder getJunctionId]
         lappend steps [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]]
+      }
+      9 {
+        lappend steps [list iterm [$decoder getITerm]]
+      }
+      10 {
+        lappend steps [list bterm [$decoder getBTerm]]
       }
       11 {
         lappend steps [list rule [$decoder getRule]]
@@ -333,6 +346,20 @@ proc wire_replay {net steps} {
           $encoder newPath [lindex $step 1] [lindex $step 2]
         }
       }
+      junction - short - virtual {
+        lassign $step kind junction layer type
+        set next [lindex $steps [expr {$i + 1}]]
+        set rule {}
+        if {[lindex $next 0] eq "rule"} {
+          set rule [list [lindex $next 1]]
+          incr i
+        }
+        switch $kind {
+          junction { $encoder newPath $junction $type {*}$rule }
+          short { $encoder newPathShort $junction $layer $type {*}$rule }
+          virtual { $encoder newPathVirtualWire $junction $layer $type {*}$rule }
+        }
+      }
       point {
         $encoder addPoint {*}[lrange $step 1 end]
       }
@@ -344,6 +371,12 @@ proc wire_replay {net steps} {
       }
       rect {
         $encoder addRect {*}[lrange $step 1 4]
+      }
+      iterm {
+        $encoder addITerm [lindex $step 1]
+      }
+      bterm {
+        $encoder addBTerm [lindex $step 1]
       }
     }
   }

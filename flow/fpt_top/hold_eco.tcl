@@ -1,0 +1,193 @@
+# Hold repair on the routed top
+#
+# The flow repairs hold after the tree and after global routing with HOLD_SLACK_MARGIN, yet
+# registers behind the collector's and the status clock gates lose up to 21 ps between global
+# and detailed routing, and the top read +3.5 ps at FF against the +10 ps that both levels keep
+# (run grade-4). This stage repairs hold once more on the detailed routes' own parasitics,
+# extracted for each corner as sign-off does, with HOLD_ECO_MARGIN ps of margin, and routes
+# only the nets whose pins changed. Existing cells stay where they are, and the clock network's
+# wires must come out as they went in.
+#
+# Reads 5_route.odb and 5_route.sdc, writes 6_1_fill.odb and 6_1_fill.sdc. Reports: 5_4_hold_*.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+read_sdc $::env(RESULTS_DIR)/5_route.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_DIR)/common/wire_compare.tcl
+
+set block [ord::get_db_block]
+set margin $::env(HOLD_ECO_MARGIN)
+set reports $::env(REPORTS_DIR)
+
+# Parasitics of the detailed routes, read into each corner. The extraction runs in a session
+# of its own (extract_spef.tcl), since OpenRCX rewrites the wires in memory and detailed
+# routing then fails on them.
+proc hold_eco_extract {db name} {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  set ::env(EXTRACT_DB) $db
+  set ::env(EXTRACT_SPEF) $spef
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+    $::env(FLOW_DIR)/common/extract_spef.tcl > $::env(LOG_DIR)/$name.log 2>@1
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+}
+
+proc hold_eco_report {title} {
+  puts "hold_eco: $title"
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1
+  set count 0
+  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $::margin] {
+    incr count
+  }
+  puts "hold_eco: $count endpoints under $::margin ps of hold slack"
+  return $count
+}
+
+hold_eco_extract $::env(RESULTS_DIR)/5_route.odb 5_4_hold_before
+set_propagated_clock [all_clocks]
+set under [hold_eco_report "routed, before the repair"]
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 \
+  > $reports/5_4_hold_before.rpt
+
+# Clock wires and ruled nets, for the comparison after routing
+set clock_nets [wire_clock_nets $block]
+set clock_before [dict create]
+foreach name $clock_nets {
+  dict set clock_before $name [wire_shapes [$block findNet $name]]
+}
+
+# Repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $margin -max_buffer_percent 5 -verbose
+
+set new_insts {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend new_insts $inst
+  } elseif {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  }
+}
+puts "hold_eco: [llength $new_insts] cells added, [llength $resized] resized"
+
+# Placement: only the new cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst ni $new_insts && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [$inst getLocation]} {
+    lappend moved $name
+  }
+}
+if {[llength $moved] > 0} {
+  error "hold_eco: legalisation moved [llength $moved] existing cells: [lrange $moved 0 9]"
+}
+
+# Routing of the nets whose pins changed
+set touched [dict create]
+foreach inst [concat $new_insts $resized] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "hold_eco: [dict size $touched] nets to route"
+global_route -end_incremental
+
+# As in the partition's ECO stage: the trunk's non-default rule is taken off for the routing,
+# since its base pin connections stand closer than the rule, and a second detailed_route would
+# reroute the trunk to enforce it. Its base wires are written back after the routing.
+proc hold_eco_geometry {net} {
+  lsearch -all -inline -not -regexp [wire_shapes $net] {^(path|rule) }
+}
+set ruled_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend ruled_nets [list $net [$net getNonDefaultRule] [wire_record $net] [hold_eco_geometry $net]]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "hold_eco: rule taken off [llength $ruled_nets] nets for the routing"
+
+detailed_route -output_drc $reports/5_4_hold_drc.rpt -verbose 1
+
+foreach entry $ruled_nets {
+  lassign $entry net rule steps geometry
+  $net setNonDefaultRule $rule
+  if {[hold_eco_geometry $net] eq $geometry} {
+    wire_replay $net $steps
+  } else {
+    puts "hold_eco: the router changed the wires of [$net getName]"
+  }
+}
+
+# The clock network's wires must be as they were.
+set clock_changed {}
+foreach name $clock_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [wire_shapes $net] ne [dict get $clock_before $name]} {
+    lappend clock_changed $name
+  }
+}
+if {[llength $clock_changed] > 0} {
+  error "hold_eco: the router changed [llength $clock_changed] clock nets: [lrange $clock_changed 0 9]"
+}
+# New wires beside a ruled clock net at the default spacing rather than the rule's double
+# spacing. The rule is the tree's own, not the kit's: such wires are no DRC error, and their
+# coupling is in the extracted parasitics. They are listed, and counted in the log.
+set faults [wire_rule_clearance $block [dict keys $touched]]
+set stream [open $reports/5_4_hold_clearance.rpt w]
+foreach fault $faults {
+  puts $stream $fault
+}
+close $stream
+puts "hold_eco: [llength $faults] new wire shapes stand closer to a ruled clock net than its\
+  spacing (5_4_hold_clearance.rpt)"
+
+check_antennas -report_file $reports/5_4_hold_antennas.log
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Timing on the new routes' parasitics
+hold_eco_extract $::env(RESULTS_DIR)/6_1_fill.odb 5_4_hold_after
+set under [hold_eco_report "after the repair"]
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 \
+  > $reports/5_4_hold_after.rpt
