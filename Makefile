@@ -238,7 +238,7 @@ TOP_BACKEND = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fpt_top/backend.mk \
 	FLOW_SDC=$(BUILD)/fpt_top/flow.sdc
 
 top-route: $(BUILD)/fpt_top/flow.sdc $(CHANNEL_VIEWS)
-	$(TOP_BACKEND) $(TOP_RESULTS)/5_route.odb
+	$(TOP_BACKEND) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 	$(MAKE) top-hold
 
 # Hold repair on the detailed routes' parasitics (hold_eco.tcl), then the final report and GDS.
@@ -249,7 +249,7 @@ HOLD_ECO_MARGIN := 14
 top-hold:
 	$(TOP_BACKEND) run RUN_SCRIPT=$(FLOW_DIR)/fpt_top/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold \
 	  HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN)
-	$(TOP_BACKEND) do-6_report do-gds
+	$(TOP_BACKEND) do-6_final.sdc do-6_report do-gds
 
 # Timing views of the top for integration, one session for each corner
 TOP_VIEW_SDC = $(CURDIR)/flow/fpt_top/clock_func$(FLOW_GRADE).sdc $(CURDIR)/flow/fpt_top/ports.sdc
