@@ -419,20 +419,23 @@ channel-vt-final:
 top-vt-final:
 	VT_DB=$(TOP_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
 
-# SIGNOFF_FLAGS=--release holds each run to the release bars.
+# SIGNOFF_FLAGS=--release holds each run to the release bars. Each run uses SIGNOFF_CORES cores,
+# since in the full pipeline two sign-off runs go beside a layout step or the flat timing
+# sessions, and with all cores each their parallel tools took the machine out of memory.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 4
 
 signoff-channel:
-	signoff run signoff/fpt_channel.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/fpt_channel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/fpt_top.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/fpt_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-channel-1200:
-	signoff run signoff/fpt_channel_1200.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/fpt_channel_1200.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top-1200:
-	signoff run signoff/fpt_top_1200.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/fpt_top_1200.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)
@@ -607,13 +610,13 @@ fourstate-eco:
 	RTL_DIR=$(CURDIR)/$(ECO_SOURCES)/rtl BUILD_DIR=$(CURDIR)/build/fourstate_eco scripts/fourstate/run.sh
 
 signoff-channel-eco:
-	signoff run signoff/fpt_channel.toml -D rev=-eco $(SIGNOFF_FLAGS)
+	signoff run signoff/fpt_channel.toml -D rev=-eco -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top-eco:
-	signoff run signoff/fpt_top.toml -D rev=-eco $(SIGNOFF_FLAGS)
+	signoff run signoff/fpt_top.toml -D rev=-eco -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-channel-1200-eco:
-	signoff run signoff/fpt_channel_1200.toml -D rev=-eco $(SIGNOFF_FLAGS)
+	signoff run signoff/fpt_channel_1200.toml -D rev=-eco -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top-1200-eco:
-	signoff run signoff/fpt_top_1200.toml -D rev=-eco $(SIGNOFF_FLAGS)
+	signoff run signoff/fpt_top_1200.toml -D rev=-eco -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
