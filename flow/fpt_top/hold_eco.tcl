@@ -8,12 +8,12 @@
 # only the nets whose pins changed. Existing cells stay where they are, and the clock network's
 # wires must come out as they went in.
 #
-# Reads 5_route.odb and 5_route.sdc, writes 6_1_fill.odb and 6_1_fill.sdc. Reports: 5_4_hold_*.
+# Reads 5_route.odb and the flow's constraints (TOP_SDC), writes 6_1_fill.odb and 6_1_fill.sdc (the
+# flow's 5_route.sdc). Reports: 5_4_hold_*.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
-read_sdc $::env(RESULTS_DIR)/5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_DIR)/common/wire_compare.tcl
@@ -51,6 +51,14 @@ proc hold_eco_report {title} {
 }
 
 hold_eco_extract $::env(RESULTS_DIR)/5_route.odb 5_4_hold_before
+
+# The constraints are read again on the routed parasitics, as sign-off reads them, so that the
+# port budgets count from the routed registers' mean clock arrival. The flow's 5_route.sdc keeps
+# the reference pin chosen after the tree: on it the stage read +15.2 ps of setup at SS where
+# sign-off read -2.7 ps, from m_axis_tready to the output slice's clock gate, once a hold buffer
+# had gone onto that input (run grade-5).
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 set under [hold_eco_report "routed, before the repair"]
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 \
@@ -63,14 +71,14 @@ foreach name $clock_nets {
   dict set clock_before $name [wire_shapes [$block findNet $name]]
 }
 
-# Repair
+# Repair, keeping 5 ps of setup on the paths that get buffers
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -max_buffer_percent 5 -verbose
+repair_timing -hold -hold_margin $margin -setup_margin 5 -max_buffer_percent 5 -verbose
 
 set new_insts {}
 set resized {}
