@@ -71,13 +71,19 @@ foreach name $clock_nets {
   dict set clock_before $name [wire_shapes [$block findNet $name]]
 }
 
-# Repair, keeping 5 ps of setup on the paths that get buffers
+# Repair, keeping 5 ps of setup
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
 global_route -start_incremental
+# Setup first: on the constraints read again, the routed top (run grade-5) read -5.5 ps at SS on
+# m_axis_tready into the output slice's clock gate, whose input carries five hold buffers from
+# the flow's repair.
+# Only sizing and new buffers: a swapped pin, a clone or a removed buffer would change nets
+# whose cells this stage does not list for routing.
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $margin -setup_margin 5 -max_buffer_percent 5 -verbose
 
 set new_insts {}
@@ -91,11 +97,16 @@ foreach inst [$block getInsts] {
   }
 }
 puts "hold_eco: [llength $new_insts] cells added, [llength $resized] resized"
+set removed [lmap name [dict keys $before] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
+if {[llength $removed] > 0} {
+  error "hold_eco: repair removed [llength $removed] cells: [lrange $removed 0 9]"
+}
 
-# Placement: only the new cells move.
+# Placement: only the new and resized cells move.
+set free [concat $new_insts $resized]
 set locked {}
 foreach inst [$block getInsts] {
-  if {$inst ni $new_insts && [$inst getPlacementStatus] eq "PLACED"} {
+  if {$inst ni $free && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -108,7 +119,7 @@ check_placement
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [$inst getLocation]} {
+  if {$inst ni $resized && [dict exists $before $name] && [lindex [dict get $before $name] 0] ne [$inst getLocation]} {
     lappend moved $name
   }
 }
