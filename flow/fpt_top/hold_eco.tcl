@@ -72,11 +72,11 @@ foreach name $clock_nets {
 }
 
 # Repair, keeping 5 ps of setup
+remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-remove_fillers
 global_route -start_incremental
 # Setup first: on the constraints read again, the routed top (run grade-5) read -5.5 ps at SS on
 # m_axis_tready into the output slice's clock gate, whose input carries five hold buffers from
