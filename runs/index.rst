@@ -419,3 +419,13 @@ figures only show where hold buffers will go.
      - 0 router violations, deck passed
      - 6,358
      - `The top at 833.3 ps with more hold margin <grade-4.rst>`_
+   * - grade-5
+     - fpt_top
+     - GDS at 833.3 ps on the derated partition views, with the hold stage on the routed top; SIGNOFF PASS at both grades (recorded)
+     - +9.0 (1.2 GHz), +64.5 (1.125 GHz) at sign-off
+     - 0
+     - +14.6 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 6,360
+     - `Derated partition views and hold repair on the routed top <grade-5.rst>`_

@@ -14,8 +14,8 @@ files each) under a top level (`fpt_top`).
 revision is closed at 833.3 ps and signed off at both grades, each against its own locked limits
 and clock constraints (`signoff/fpt_channel.toml` and `fpt_top.toml` for 1.125 GHz,
 `fpt_channel_1200.toml` and `fpt_top_1200.toml` for 1.2 GHz). The state is in
-[Release 1.1](#release-11) below. Release 1.1 is not signed off yet: no `make signoff` of the new
-layout has run.
+[Release 1.1](#release-11) below. Release 1.1 is not signed off yet: no whole `make signoff` of
+the new layout has finished, and flat timing at 1.2 GHz still misses by 3.2 ps at SS.
 
 **Release 1.0** is commit `6ff26a0`. Both revisions are **signed off**: one `make signoff` from a
 clean checkout of that commit (run `release-1`, 2 h 46 min) built the base design and the revised
@@ -32,11 +32,16 @@ background mask registers, nothing moved, the partition's pins and the top's own
 ## Release 1.1
 
 The layout is built at 833.3 ps, the 1.2 GHz grade, and the same layout passes sign-off at both
-grades in the runs so far, but the top misses its own hold target. Run grade-1 set the flow's constraints to 833.3 ps, which closed setup at both levels by
-repair alone. Hold then fell short of the +10 ps that both levels keep, so the flow now adds hold
-margin where the routed layouts lost it (runs grade-2 and grade-3 in the partition, grade-4 at
-the top). The ECO stage now leaves every untouched net's wires exactly as they were and stops
+grades. Run grade-1 set the flow's constraints to 833.3 ps, which closed setup at both levels by
+repair alone. The partition then needed more hold margin where the routed layout lost it (runs
+grade-2 and grade-3). At the top, the partition's timing views turned out to leave the on-chip
+variation derates out of their input checks, so the top met hold on the views and missed it flat;
+the views now carry them, and a hold stage on the routed top repairs what detailed routing takes
+(run grade-5). The ECO stage leaves every untouched net's wires exactly as they were and stops
 otherwise (run eco-3).
+
+Figures from the runs named. Commit `6366723` built runs grade-3 and eco-3, and the top of run
+grade-5 was built with commit `1a56281`'s flow (its stages before the hold stage are those of commit `e42315f`, which also built the views).
 
 | Item | Target | 1.125 GHz grade | 1.2 GHz grade | Source |
 |---|---|---|---|---|
@@ -44,32 +49,30 @@ otherwise (run eco-3).
 | Partition, revised | SIGNOFF PASS, at most 200 cells added or moved | PASS, setup +93.4 ps, hold +13.3 ps, 4 cells added | PASS, setup +37.9 ps, hold +13.3 ps | eco-3 |
 | Partition power (workload, TT) | recorded | 45.7 mW | 47.0 mW | grade-3 |
 | Partition static drop, worst rail | 0.5% | 0.284% (VDD) | 0.302% (VDD) | grade-3 |
-| Top, base | SIGNOFF PASS, hold at least +10 ps | PASS, setup +70.2 ps, hold +3.5 ps (FF), target missed | PASS, setup +14.7 ps, hold +3.5 ps, target missed | grade-4 |
-| Top, revised | SIGNOFF PASS, the top frozen | not run on this layout | PASS, setup +14.7 ps, hold +3.5 ps, frozen check passed | grade-4 |
-| Top power (workload, TT, whole block) | recorded | 381.1 mW | 392.6 mW | grade-4 |
-| Top static drop, worst rail | 2.5% | 2.014% (VDD) | 2.072% (VDD) | grade-4 |
-| Summed drop of both levels (own check) | 3% per rail | VDD 2.298%, VSS 2.181% | VDD 2.375%, VSS 2.253% | grade-4 |
-| Flat timing (own check) | no violation | not run yet | shift mode: setup +180.8 ps (SS), hold -2.1 ps (FF) into channel 4's inputs, fails; func mode not finished | grade-4 |
-| SLVT share | at most 28% | partition 13.6%, top 7.1% | (same layout) | grade-3, grade-4 |
-| Cells placed and routed | recorded | partition 27,596, top 41,650 | (same layout) | grade-3, grade-4 |
+| Top, base | SIGNOFF PASS, hold at least +10 ps | PASS, setup +64.5 ps, hold +14.6 ps (FF) | PASS, setup +9.0 ps, hold +14.6 ps | grade-5 |
+| Top, revised | SIGNOFF PASS, the top frozen | not run to the end on this layout | not run to the end on this layout | grade-5 |
+| Top power (workload, TT, whole block) | recorded | 381.2 mW | 392.8 mW | grade-5 |
+| Top static drop, worst rail | 2.5% | 2.014% (VDD) | 2.072% (VDD) | grade-5 |
+| Summed drop of both levels (own check) | 3% per rail | VDD 2.298%, VSS 2.181% | VDD 2.375%, VSS 2.253% | grade-5 |
+| Flat timing (own check) | no violation, hold at least +10 ps | not run on this layout | hold +13.3 ps (FF, both modes); setup +157.7 ps (SS shift) but -3.2 ps (SS func), fails | grade-5 |
+| SLVT share | at most 28% | partition 13.6%, top 7.1% | (same layout) | grade-3, grade-5 |
+| Cells placed and routed | recorded | partition 27,596, top 41,668 | (same layout) | grade-3, grade-5 |
 
-These runs were made in the working tree, before the commit that records them, and the figures of
-seven configurations are written to `runs/signoff.csv` (`--record`). The revised top at 1.125 GHz
-(`fpt_top-eco`) has not run on this layout, and its rows are still release 1.0's. What is left for
-release 1.1:
+The figures of the partition's four configurations and of the base top at both grades are written
+to `runs/signoff.csv` (`--record`). The revised top's rows there are older: `fpt_top_1200-eco`
+from run grade-4 and `fpt_top-eco` from release 1.0. What is left for release 1.1:
 
-- The top's hold at FF is +3.5 ps at sign-off at both grades, under the +10 ps that both levels
-  keep (`signoff/pending`). Run grade-1's top read +1.3 ps. Run grade-4 repaired the inputs, but the
-  registers behind clock gates lose up to 21 ps of hold in detailed routing whatever margin
-  repair aims at, and the larger margin cost about ten thousand hold buffers. The next attempt
-  repairs hold on the routed database.
-- Flat timing fails at 1.2 GHz in shift mode at FF: -2.1 ps from the top's sample delay line into
-  channel 4's input registers, a path that both levels' own sign-off runs pass (run grade-4,
-  `signoff/pending`). Its cause is not found yet. The functional sessions and the 1.125 GHz run
-  had not finished.
-- The revised top's sign-off run at 1.125 GHz on the new layout.
-- One `make signoff` from a clean checkout, which now builds both revisions and runs all eight
-  configurations and the own checks as one make graph, and the release record.
+- Flat timing at 1.2 GHz fails at SS in functional mode by 3.2 ps, from `m_axis_tready` into the
+  output slice's clock gate (`signoff/pending`). The top's sign-off passes the path at +9.0 ps:
+  the input's budget counts from the mean clock arrival, and flat timing counts the partitions'
+  registers into that mean, so the input launches 12.2 ps later there (run grade-5). Flat timing at
+  1.125 GHz and on the revised design has not run on this layout.
+- The revised top's sign-off runs on this layout, at both grades, and their records.
+- One whole `make signoff` from a clean checkout, and the release record. The one started in run
+  grade-5 was stopped after the top's routing (2 h 09 min in); at its pace a whole run takes about
+  4 hours on this machine, about 6 h 20 min on one 1.58 times slower, which leaves no time to land
+  in a session. The top's detailed routing (56 min) and its sign-off pairs (55 min each) are most
+  of it.
 
 ## Release 1.0 targets and results
 
@@ -135,7 +138,8 @@ make signoff
 ```
 
 This rebuilds both levels from a clean checkout to GDS (partition, its timing views one corner per
-session, then the top), the revised design (patched sources, synthesis of the patched RTL, the
+session with the derates in their input checks, then the top, whose last layout stage repairs
+setup and hold on the routed database), the revised design (patched sources, synthesis of the patched RTL, the
 layout ECO on the routed partition, its views, and the revised top's GDS and views), and the
 hand-off views of both revisions in `build/handoff/base/` and `build/handoff/eco/` (GDS, LEF,
 Liberty at WC, TC and BC, netlist, SPEF and the SDC of each mode at each grade). It runs
@@ -144,15 +148,18 @@ Liberty at WC, TC and BC, netlist, SPEF and the SDC of each mode at each grade).
 revisions, each also on its bad input. The steps form one make graph (`SIGNOFF_JOBS` = 6 at a
 time): the revised partition, the partition's sign-off runs and its own checks start once the
 partition is routed and run beside the top's layout, which is the longest path, at a lower
-priority. The layout steps keep their thread counts (8 for the flow, 4 for the ECO stage).
+priority. The layout steps keep their thread counts (8 for the flow, 4 for the ECO stage), and each
+sign-off run uses 4 cores (`SIGNOFF_CORES`), since with all cores each the pipeline ran the
+machine out of memory.
 `make signoff RELEASE_FLAGS=--record` runs the same and writes the figures to
 `runs/signoff.csv`, since a release run compares them with that file.
 
 Release 1.0's `make signoff`, the older form with four configurations, took 2 h 46 min in run
 `release-1` (1 h 24 min for the base design, 20 min for the ECO and hand-off, 62 min for the
-checks). The new form has not run whole yet. Results go to `build/`, which may be a link to a
-cache folder. Outside the project's usual place the lock check finds no locked copy to compare and
-reports N/A.
+checks). The new form has not finished a whole run: the one in run grade-5 was stopped after the
+top's routing, at 2 h 09 min, and at its pace a whole run takes about 4 hours here. Results go to
+`build/`, which may be a link to a cache folder. Outside the project's usual place the lock check
+finds no locked copy to compare and reports N/A.
 
 ## Own checks
 
@@ -204,8 +211,12 @@ from a report, a review finding or a failing test, and the revised design (ECO) 
 
 ## Open items
 
-- Release 1.1 is not signed off: the top misses its hold target, flat timing fails across the
-  partition's edge, and no `make signoff` of the new layout has run (section Release 1.1).
+- Release 1.1 is not signed off: flat timing at 1.2 GHz misses by 3.2 ps at SS on `m_axis_tready`,
+  and no whole `make signoff` of the new layout has finished; at about 4 hours here it would not
+  fit a session on a machine 1.58 times slower (section Release 1.1).
+- The top's hold stage (`flow/fpt_top/hold_eco.tcl`) stops when a clock net's wires change, but
+  that stop has not been seen to fail on a bad input. It leaves six new wire shapes at the default
+  spacing from a ruled clock net rather than the tree's double spacing, and lists them.
 - The ECO stage stops when a new wire runs closer to the trunk than the trunk's rule allows. Run
   eco-3 found no way to reroute such a wire that the router followed, so on a base where that
   happens the stage stops rather than pass.
