@@ -40,8 +40,10 @@ the views now carry them, and a hold stage on the routed top repairs what detail
 (run grade-5). The ECO stage leaves every untouched net's wires exactly as they were and stops
 otherwise (run eco-3).
 
-Figures from the runs named. Commit `6366723` built runs grade-3 and eco-3, and the top of run
-grade-5 was built with commit `1a56281`'s flow (its stages before the hold stage are those of commit `e42315f`, which also built the views).
+Figures from the runs named. Runs grade-3 and eco-3 were made in the working tree before commit
+`c7d1683`, which records them (the clean pipeline run of run grade-5 gave the same partition
+figures). The top of run grade-5 was built with commit `1a56281`'s flow: its stages before the
+hold stage are those of commit `e42315f`, which also wrote the partition's views.
 
 | Item | Target | 1.125 GHz grade | 1.2 GHz grade | Source |
 |---|---|---|---|---|
