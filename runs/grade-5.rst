@@ -216,7 +216,8 @@ other steps:
    * - Top routed (detailed routing 56 min)
      - 2 h 09 min
 
-Its partition's sign-off figures equal run grade-3's, and its top's router counts matched this
-run's top iteration by iteration, so the flow repeats. Sign-off of the top takes about 55 minutes
+Its partition's sign-off figures equal run grade-3's, and its top's router reported the same
+violation count as this run's top after its first iteration (1,195), so the flow repeats as far
+as it was compared. Sign-off of the top takes about 55 minutes
 per pair of runs at four to five cores each (this run), so a whole run would take about 4 hours
 here, and about 6 h 20 min on a machine 1.58 times slower. No whole run has finished.
