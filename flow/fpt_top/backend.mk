@@ -16,6 +16,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/fpt_top/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/fpt_top/cts.tcl
 export TOP_SDC = $(FLOW_SDC)
+# The hold stage's input budgets (hold_eco.sdc)
+export HOLD_ECO_SDC = $(FLOW_DIR)/fpt_top/hold_eco.sdc
 
 # Timing repair
 # The flow reads one extracted corner at the end and sign-off each corner on its own, so

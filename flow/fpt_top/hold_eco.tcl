@@ -71,19 +71,30 @@ foreach name $clock_nets {
   dict set clock_before $name [wire_shapes [$block findNet $name]]
 }
 
-# Repair, keeping 5 ps of setup
+# Repair, keeping 5 ps of setup, on inputs that arrive later than their budgets (hold_eco.sdc)
 remove_fillers
 set before [dict create]
+set before_nets [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets [$net getName]
+    }
+  }
+  dict set before_nets [$inst getName] $nets
 }
+set ::hold_eco_late 15
+read_sdc $::env(HOLD_ECO_SDC)
 global_route -start_incremental
 # Setup first: on the constraints read again, the routed top (run grade-5) read -5.5 ps at SS on
 # m_axis_tready into the output slice's clock gate, whose input carries five hold buffers from
-# the flow's repair.
-# Only sizing and new buffers: a swapped pin, a clone or a removed buffer would change nets
-# whose cells this stage does not list for routing.
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+# the flow's repair. Those buffers leave 106 ps of hold at FF there (run grade-5), so the
+# repair may remove buffers; a removed buffer's nets are routed again below. A swapped pin or a
+# clone would change nets whose cells this stage does not list for routing.
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $margin -setup_margin 5 -max_buffer_percent 5 -verbose
 
 set new_insts {}
@@ -97,10 +108,25 @@ foreach inst [$block getInsts] {
   }
 }
 puts "hold_eco: [llength $new_insts] cells added, [llength $resized] resized"
+# Only buffers may go, and only off the clock network.
 set removed [lmap name [dict keys $before] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
-if {[llength $removed] > 0} {
-  error "hold_eco: repair removed [llength $removed] cells: [lrange $removed 0 9]"
+set removed_nets {}
+foreach name $removed {
+  set master [lindex [dict get $before $name] 1]
+  set cell [lindex [get_lib_cells -quiet */$master] 0]
+  if {$cell eq "" || ![$cell is_buffer]} {
+    error "hold_eco: repair removed $name, a $master, which is no buffer"
+  }
+  foreach net_name [dict get $before_nets $name] {
+    if {$net_name in $clock_nets} {
+      error "hold_eco: repair removed $name on clock net $net_name"
+    }
+    if {[$block findNet $net_name] ne "NULL"} {
+      lappend removed_nets $net_name
+    }
+  }
 }
+puts "hold_eco: [llength $removed] buffers removed: $removed"
 
 # Placement: only the new and resized cells move.
 set free [concat $new_insts $resized]
@@ -136,6 +162,9 @@ foreach inst [concat $new_insts $resized] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net_name $removed_nets {
+  dict set touched $net_name [$block findNet $net_name]
 }
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
@@ -205,7 +234,9 @@ global_connect
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
-# Timing on the new routes' parasitics
+# Timing on the new routes' parasitics and the flow's budgets
+set ::hold_eco_late 0
+read_sdc $::env(HOLD_ECO_SDC)
 hold_eco_extract $::env(RESULTS_DIR)/6_1_fill.odb 5_4_hold_after
 set under [hold_eco_report "after the repair"]
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 \
