@@ -147,7 +147,14 @@ channel-image:
 CHANNEL_BACKEND = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fpt_channel/backend.mk \
 	RTL_FILES="$(call design_files,fpt_channel)" FLOW_SDC=$(BUILD)/fpt_channel/flow.sdc
 
+# Detailed routing takes ROUTE_CORES threads, since nothing else of the layout runs beside it.
+# The router's wires do not depend on its thread count: the partition routed at 6 and at 8
+# threads gave the same database (run speed-1).
+ROUTE_CORES := 14
+
 channel-route: $(BUILD)/fpt_channel/flow.sdc
+	$(CHANNEL_BACKEND) $(CHANNEL_RESULTS)/5_1_grt.odb
+	$(CHANNEL_BACKEND) NUM_CORES=$(ROUTE_CORES) $(CHANNEL_RESULTS)/5_2_route.odb
 	$(CHANNEL_BACKEND) $(CHANNEL_RESULTS)/6_final.gds
 
 channel-early:
@@ -238,7 +245,8 @@ TOP_BACKEND = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fpt_top/backend.mk \
 	FLOW_SDC=$(BUILD)/fpt_top/flow.sdc
 
 top-route: $(BUILD)/fpt_top/flow.sdc $(CHANNEL_VIEWS)
-	$(TOP_BACKEND) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+	$(TOP_BACKEND) $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_BACKEND) NUM_CORES=$(ROUTE_CORES) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 	$(MAKE) top-hold
 
 # Hold repair on the detailed routes' parasitics (hold_eco.tcl), then the final report and GDS.
@@ -294,10 +302,10 @@ handoff:
 # at a lower priority. Every step runs even when an earlier check fails, and the target fails
 # at the end.
 .PHONY: full-signoff full-channel full-top full-eco-sources full-channel-eco full-top-eco full-handoff \
-	so-channel so-channel-1200 so-channel-eco so-channel-1200-eco so-top so-top-1200 so-top-eco \
+	full-top-abstract full-top-eco-abstract so-channel so-channel-1200 so-channel-eco so-channel-1200-eco so-top so-top-1200 so-top-eco \
 	so-top-1200-eco checks-channel checks-channel-eco checks-top checks-top-eco
 
-SIGNOFF_JOBS := 6
+SIGNOFF_JOBS := 8
 CHECKS = nice -n 10 $(MAKE) -k -j1
 
 # Each run applies the release bars. RELEASE_FLAGS=--record writes the runs' figures to
@@ -316,6 +324,8 @@ full-channel:
 
 full-top: full-channel
 	$(MAKE) -j1 top-route CHANNEL_ABSTRACT_STAGE=6_final
+
+full-top-abstract: full-top
 	$(MAKE) -j1 top-abstract CHANNEL_ABSTRACT_STAGE=6_final
 
 full-eco-sources:
@@ -328,13 +338,15 @@ full-channel-eco: full-channel full-eco-sources
 
 full-top-eco: full-top full-channel-eco
 	$(MAKE) -j1 top-eco
+
+full-top-eco-abstract: full-top-eco
 	$(MAKE) -j1 top-eco-abstract
 
-full-handoff: full-top-eco
+full-handoff: full-top-abstract full-top-eco-abstract
 	$(MAKE) -j1 handoff
 
 # Sign-off runs. A top's run reads its partition's report, and the summed drops read both.
-# The tops' runs go two at a time, one for each grade.
+# The four tops' runs go side by side.
 so-channel: full-channel
 	$(CHECKS) signoff-channel
 
@@ -353,10 +365,10 @@ so-top: full-top so-channel
 so-top-1200: full-top so-channel-1200
 	$(CHECKS) signoff-top-1200 ir-sum-1200
 
-so-top-eco: full-top-eco so-channel-eco so-top
+so-top-eco: full-top-eco so-channel-eco
 	$(CHECKS) signoff-top-eco ir-sum-eco
 
-so-top-1200-eco: full-top-eco so-channel-1200-eco so-top-1200
+so-top-1200-eco: full-top-eco so-channel-1200-eco
 	$(CHECKS) signoff-top-1200-eco ir-sum-1200-eco
 
 # Own checks, each with its bad input. The flat timing runs go one after another, since each
