@@ -371,9 +371,10 @@ so-top-eco: full-top-eco so-channel-eco
 so-top-1200-eco: full-top-eco so-channel-1200-eco
 	$(CHECKS) signoff-top-1200-eco ir-sum-1200-eco
 
-# Own checks, each with its bad input. The flat timing runs go one after another, since each
-# takes four sessions of about 4 GB, and start once a top's sign-off run has ended: the four
-# tops' runs side by side take up to 38 GB of the machine's 47 GB in their first half hour.
+# Own checks, each with its bad input. A flat timing run takes four sessions of about 4 GB, and
+# the four tops' sign-off runs side by side take up to 38 GB of the machine's 47 GB in their
+# first half hour. So the base design's flat runs start once its top's run at 1.125 GHz has
+# ended, and the revised design's once all four have.
 checks-channel: full-channel
 	$(CHECKS) channel-check channel-check-bad channel-vt-final channel-vt-bad channel-masks \
 	  channel-masks-bad channel-scan-flush channel-scan-flush-bad check-fourstate
@@ -386,7 +387,7 @@ checks-top: full-top so-top
 	$(CHECKS) top-check top-check-bad top-vt-final top-scan-flush flat-timing flat-timing-bad \
 	  flat-timing-1200
 
-checks-top-eco: full-top-eco so-top-eco checks-top
+checks-top-eco: full-top-eco so-top-eco so-top-1200 so-top-1200-eco
 	$(CHECKS) top-eco-scan-flush flat-timing-eco flat-timing-1200-eco
 
 # Our own checks of the base design, each with its bad input
