@@ -346,7 +346,8 @@ full-handoff: full-top-abstract full-top-eco-abstract
 	$(MAKE) -j1 handoff
 
 # Sign-off runs. A top's run reads its partition's report, and the summed drops read both.
-# The four tops' runs go side by side.
+# The tops' runs go two at a time, one for each grade: four side by side took the machine out
+# of memory in their first half hour, where each run takes about 11 GB (run speed-1).
 so-channel: full-channel
 	$(CHECKS) signoff-channel
 
@@ -365,16 +366,14 @@ so-top: full-top so-channel
 so-top-1200: full-top so-channel-1200
 	$(CHECKS) signoff-top-1200 ir-sum-1200
 
-so-top-eco: full-top-eco so-channel-eco
+so-top-eco: full-top-eco so-channel-eco so-top
 	$(CHECKS) signoff-top-eco ir-sum-eco
 
-so-top-1200-eco: full-top-eco so-channel-1200-eco
+so-top-1200-eco: full-top-eco so-channel-1200-eco so-top-1200
 	$(CHECKS) signoff-top-1200-eco ir-sum-1200-eco
 
-# Own checks, each with its bad input. A flat timing run takes four sessions of about 4 GB, and
-# the four tops' sign-off runs side by side take up to 38 GB of the machine's 47 GB in their
-# first half hour. So the base design's flat runs start once its top's run at 1.125 GHz has
-# ended, and the revised design's once all four have.
+# Own checks, each with its bad input. The flat timing runs go one after another, since each
+# takes four sessions of about 4 GB, beside two tops' sign-off runs.
 checks-channel: full-channel
 	$(CHECKS) channel-check channel-check-bad channel-vt-final channel-vt-bad channel-masks \
 	  channel-masks-bad channel-scan-flush channel-scan-flush-bad check-fourstate
@@ -383,11 +382,11 @@ checks-channel-eco: full-channel-eco
 	$(CHECKS) eco-diff-bad eco-wires-bad channel-eco-vt-final channel-eco-masks channel-eco-scan-flush \
 	  fourstate-eco
 
-checks-top: full-top so-top
+checks-top: full-top
 	$(CHECKS) top-check top-check-bad top-vt-final top-scan-flush flat-timing flat-timing-bad \
 	  flat-timing-1200
 
-checks-top-eco: full-top-eco so-top-eco so-top-1200 so-top-1200-eco
+checks-top-eco: full-top-eco checks-top
 	$(CHECKS) top-eco-scan-flush flat-timing-eco flat-timing-1200-eco
 
 # Our own checks of the base design, each with its bad input
