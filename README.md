@@ -8,7 +8,7 @@ the leading edge to 1/64 bin with an early-late loop. Each channel sends one rep
 OpenROAD-flow-scripts as eight hardened receive-channel partitions (`fpt_channel`, six 128x64 register
 files each) under a top level (`fpt_top`).
 
-![Routed top of run grade-4 without its supply layers: the eight partitions with their two register-file columns each, and the spine with the clock trunk](runs/images/fpt_top_grade4_floorplan.png)
+![Routed top of run grade-6 without its supply layers: the eight partitions with their two register-file columns each, and the spine with the clock trunk](runs/images/fpt_top_grade6_floorplan.png)
 
 **Release 1.1** (in progress) adds a 1.2 GHz grade of clk_core (833.3 ps). One layout of each
 revision is closed at 833.3 ps and signed off at both grades, each against its own locked limits
