@@ -59,7 +59,7 @@ fpt_channel_1200-eco,timed_endpoints,17540
 fpt_channel_1200-eco,wire_length_um,152296
 fpt_top,bench_pulse_cycles,256
 fpt_top,bench_report_latency_cycles,186
-fpt_top,cell_area_um2,6360.29
+fpt_top,cell_area_um2,6360.31
 fpt_top,core_area_um2,111957
 fpt_top,die_area_um2,113775
 fpt_top,excepted_endpoints,2458
@@ -68,28 +68,28 @@ fpt_top,hold_slack_ns,0.01457
 fpt_top,max_delays_ns,13.3888
 fpt_top,period_ns,0.8888
 fpt_top,power_mw,381.244
-fpt_top,setup_slack_ns,0.064502
+fpt_top,setup_slack_ns,0.077953
 fpt_top,synth_cells,23238
 fpt_top,timed_endpoints,39810
 fpt_top,wire_length_um,289091
 fpt_top-eco,bench_pulse_cycles,256
 fpt_top-eco,bench_report_latency_cycles,186
-fpt_top-eco,cell_area_um2,5616.32
+fpt_top-eco,cell_area_um2,6360.31
 fpt_top-eco,core_area_um2,111957
 fpt_top-eco,die_area_um2,113775
 fpt_top-eco,excepted_endpoints,2458
-fpt_top-eco,exceptions,16
-fpt_top-eco,hold_slack_ns,0.009969
+fpt_top-eco,exceptions,17
+fpt_top-eco,hold_slack_ns,0.01457
 fpt_top-eco,max_delays_ns,13.3888
 fpt_top-eco,period_ns,0.8888
-fpt_top-eco,power_mw,379.484
-fpt_top-eco,setup_slack_ns,0.044422
+fpt_top-eco,power_mw,381.257
+fpt_top-eco,setup_slack_ns,0.077953
 fpt_top-eco,synth_cells,23238
 fpt_top-eco,timed_endpoints,39810
-fpt_top-eco,wire_length_um,284384
+fpt_top-eco,wire_length_um,289091
 fpt_top_1200,bench_pulse_cycles,256
 fpt_top_1200,bench_report_latency_cycles,186
-fpt_top_1200,cell_area_um2,6360.29
+fpt_top_1200,cell_area_um2,6360.31
 fpt_top_1200,core_area_um2,111957
 fpt_top_1200,die_area_um2,113775
 fpt_top_1200,excepted_endpoints,2458
@@ -98,22 +98,22 @@ fpt_top_1200,hold_slack_ns,0.01457
 fpt_top_1200,max_delays_ns,14.2221
 fpt_top_1200,period_ns,0.8333
 fpt_top_1200,power_mw,392.766
-fpt_top_1200,setup_slack_ns,0.009002
+fpt_top_1200,setup_slack_ns,0.022453
 fpt_top_1200,synth_cells,23238
 fpt_top_1200,timed_endpoints,39810
 fpt_top_1200,wire_length_um,289091
 fpt_top_1200-eco,bench_pulse_cycles,256
 fpt_top_1200-eco,bench_report_latency_cycles,186
-fpt_top_1200-eco,cell_area_um2,6357.55
+fpt_top_1200-eco,cell_area_um2,6360.31
 fpt_top_1200-eco,core_area_um2,111957
 fpt_top_1200-eco,die_area_um2,113775
 fpt_top_1200-eco,excepted_endpoints,2458
 fpt_top_1200-eco,exceptions,17
-fpt_top_1200-eco,hold_slack_ns,0.003535
+fpt_top_1200-eco,hold_slack_ns,0.01457
 fpt_top_1200-eco,max_delays_ns,14.2221
 fpt_top_1200-eco,period_ns,0.8333
-fpt_top_1200-eco,power_mw,392.618
-fpt_top_1200-eco,setup_slack_ns,0.014667
+fpt_top_1200-eco,power_mw,392.779
+fpt_top_1200-eco,setup_slack_ns,0.022453
 fpt_top_1200-eco,synth_cells,23238
 fpt_top_1200-eco,timed_endpoints,39810
-fpt_top_1200-eco,wire_length_um,289133
+fpt_top_1200-eco,wire_length_um,289091
