@@ -429,3 +429,23 @@ figures only show where hold buffers will go.
      - 0 router violations, deck passed
      - 6,360
      - `Derated partition views and hold repair on the routed top <grade-5.rst>`_
+   * - speed-1
+     - fpt_channel, fpt_top
+     - detailed routing at 6 threads; four top sign-off runs side by side
+     - not timed
+     - not timed
+     - not timed
+     - not changed
+     - same database as at 8 threads
+     - not changed
+     - `Threads for detailed routing, and sign-off runs side by side <speed-1.rst>`_
+   * - grade-6
+     - fpt_top
+     - GDS at 833.3 ps, the hold stage repairing the inputs' setup 15 ps beyond their budgets; SIGNOFF PASS at both grades, both revisions (recorded); flat timing passes at both grades, both revisions
+     - +22.5 (1.2 GHz), +78.0 (1.125 GHz) at sign-off; +10.2 flat (1.2 GHz)
+     - 0
+     - +14.6 at sign-off (FF), +13.3 flat
+     - 0
+     - 0 router violations, deck passed
+     - 6,360
+     - `Setup margin on the top's inputs for flat timing <grade-6.rst>`_
