@@ -449,3 +449,13 @@ figures only show where hold buffers will go.
      - 0 router violations, deck passed
      - 6,360
      - `Setup margin on the top's inputs for flat timing <grade-6.rst>`_
+   * - release-2
+     - all eight configurations
+     - whole make signoff from commit d35222f; stopped after 3 h 06 min (top views step, full disk); six configurations SIGNOFF PASS at the release bars
+     - as grade-3 and grade-6
+     - 0
+     - as grade-3 and grade-6
+     - 0
+     - 0 router violations, deck passed (six runs)
+     - as grade-3 and grade-6
+     - `Release 1.1: the first whole run, stopped by a full disk <release-2.rst>`_

@@ -37,9 +37,9 @@ run grade-3 database had been routed at 8 threads.
      - ``a220ca81d048cb075498d58cf82f84f1428c0181``
 
 The two databases are the same file. ``make signoff`` therefore routes both levels at 14
-threads (``ROUTE_CORES``), and the other stages keep 8. The top was not routed at 14 threads in
-this run; the release run (run release-2) is the first to do so, and its figures are compared
-with the records.
+threads (``ROUTE_CORES``), and the other stages keep 8. Run release-2 routed both levels at 14
+threads: the partition's routed database is again the same file, and the top's routed database
+writes the same DEF as run grade-5's, routed at 8.
 
 Four sign-off runs of the top side by side
 ==========================================

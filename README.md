@@ -10,12 +10,13 @@ files each) under a top level (`fpt_top`).
 
 ![Routed top of run grade-6 without its supply layers: the eight partitions with their two register-file columns each, and the spine with the clock trunk](runs/images/fpt_top_grade6_floorplan.png)
 
-**Release 1.1** (in progress) adds a 1.2 GHz grade of clk_core (833.3 ps). One layout of each
-revision is closed at 833.3 ps and signed off at both grades, each against its own locked limits
-and clock constraints (`signoff/fpt_channel.toml` and `fpt_top.toml` for 1.125 GHz,
-`fpt_channel_1200.toml` and `fpt_top_1200.toml` for 1.2 GHz). The state is in
-[Release 1.1](#release-11) below. Release 1.1 is not signed off yet: no whole `make signoff` of
-the new layout has finished, and flat timing at 1.2 GHz still misses by 3.2 ps at SS.
+**Release 1.1** adds a 1.2 GHz grade of clk_core (833.3 ps). One layout of each revision is
+closed at 833.3 ps and signed off at both grades, each against its own locked limits and clock
+constraints (`signoff/fpt_channel.toml` and `fpt_top.toml` for 1.125 GHz, `fpt_channel_1200.toml`
+and `fpt_top_1200.toml` for 1.2 GHz). Release 1.1 is **not signed off yet**: every target is met in runs grade-3,
+eco-3 and grade-6, but the one whole `make signoff` (run release-2) stopped after six of its
+eight sign-off runs had passed at the release bars, on a fault in the top's views step and on a
+full disk. The state is in [Release 1.1](#release-11) below.
 
 **Release 1.0** is commit `6ff26a0`. Both revisions are **signed off**: one `make signoff` from a
 clean checkout of that commit (run `release-1`, 2 h 46 min) built the base design and the revised
@@ -37,44 +38,50 @@ repair alone. The partition then needed more hold margin where the routed layout
 grade-2 and grade-3). At the top, the partition's timing views turned out to leave the on-chip
 variation derates out of their input checks, so the top met hold on the views and missed it flat;
 the views now carry them, and a hold stage on the routed top repairs what detailed routing takes
-(run grade-5). The ECO stage leaves every untouched net's wires exactly as they were and stops
-otherwise (run eco-3).
+(run grade-5). Flat timing counts the inputs' budgets from a later clock arrival than the top's
+sign-off, so that stage also repairs the inputs' setup 15 ps beyond their budgets (run grade-6).
+The ECO stage leaves every untouched net's wires exactly as they were and stops otherwise (run
+eco-3).
 
-Figures from the runs named. Runs grade-3 and eco-3 were made in the working tree before commit
-`c7d1683`, which records them (the clean pipeline run of run grade-5 gave the same partition
-figures). The top of run grade-5 was built with commit `1a56281`'s flow: its stages before the
-hold stage are those of commit `e42315f`, which also wrote the partition's views.
+Figures from the runs named ([runs](runs/index.rst)). Runs grade-3 and eco-3 were made in the
+working tree before commit `c7d1683`, which records them. The top of run grade-6 is run grade-5's
+top (commit `1a56281`'s flow; its stages before the hold stage are those of commit `e42315f`,
+which also wrote the partition's views) with the hold stage of commit `8bcc1cb`. Run release-2,
+from commit `d35222f`, rebuilt both levels and both revisions and gave the same partition and top
+as runs grade-3 and grade-6 (the same routed databases and final DEF and netlists).
 
 | Item | Target | 1.125 GHz grade | 1.2 GHz grade | Source |
 |---|---|---|---|---|
-| Partition, base | SIGNOFF PASS | PASS, setup +93.5 ps (SS), hold +13.3 ps (FF) | PASS, setup +38.0 ps, hold +13.3 ps | grade-3 |
-| Partition, revised | SIGNOFF PASS, at most 200 cells added or moved | PASS, setup +93.4 ps, hold +13.3 ps, 4 cells added | PASS, setup +37.9 ps, hold +13.3 ps | eco-3 |
+| Partition, base | SIGNOFF PASS | PASS, setup +93.5 ps (SS), hold +13.3 ps (FF) | PASS, setup +38.0 ps, hold +13.3 ps | grade-3, release-2 |
+| Partition, revised | SIGNOFF PASS, at most 200 cells added or moved | PASS, setup +93.4 ps, hold +13.3 ps, 4 cells added, 0 moved | PASS, setup +37.9 ps, hold +13.3 ps | eco-3, release-2 |
 | Partition power (workload, TT) | recorded | 45.7 mW | 47.0 mW | grade-3 |
 | Partition static drop, worst rail | 0.5% | 0.284% (VDD) | 0.302% (VDD) | grade-3 |
-| Top, base | SIGNOFF PASS, hold at least +10 ps | PASS, setup +64.5 ps, hold +14.6 ps (FF) | PASS, setup +9.0 ps, hold +14.6 ps | grade-5 |
-| Top, revised | SIGNOFF PASS, the top frozen | not run to the end on this layout | not run to the end on this layout | grade-5 |
-| Top power (workload, TT, whole block) | recorded | 381.2 mW | 392.8 mW | grade-5 |
-| Top static drop, worst rail | 2.5% | 2.014% (VDD) | 2.072% (VDD) | grade-5 |
-| Summed drop of both levels (own check) | 3% per rail | VDD 2.298%, VSS 2.181% | VDD 2.375%, VSS 2.253% | grade-5 |
-| Flat timing (own check) | no violation, hold at least +10 ps | not run on this layout | hold +13.3 ps (FF, both modes); setup +157.7 ps (SS shift) but -3.2 ps (SS func), fails | grade-5 |
+| Top, base | SIGNOFF PASS, hold at least +10 ps | PASS, setup +78.0 ps, hold +14.6 ps (FF) | PASS, setup +22.5 ps, hold +14.6 ps | grade-6, release-2 |
+| Top, revised | SIGNOFF PASS, the top frozen | PASS, setup +78.0 ps, hold +14.6 ps, 0 cells added or moved | PASS, setup +22.5 ps, hold +14.6 ps | grade-6 (not finished in release-2) |
+| Top power (workload, TT, whole block) | recorded | 381.2 mW (revised 381.3 mW) | 392.8 mW (revised 392.8 mW) | grade-6 |
+| Top static drop, worst rail | 2.5% | 2.014% (VDD) | 2.072% (VDD; revised 2.073%) | grade-6 |
+| Summed drop of both levels (own check) | 3% per rail | VDD 2.298%, VSS 2.181%, both revisions | VDD 2.375%, VSS 2.253%, both revisions | grade-6 |
+| Flat timing, base (own check) | no violation, hold at least +10 ps | setup +65.7 ps (SS func), hold +13.3 ps (FF) | setup +10.2 ps (SS func), hold +13.3 ps (FF) | grade-6, release-2 |
+| Flat timing, revised (own check) | no violation, hold at least +10 ps | setup +65.8 ps, hold +13.3 ps | setup +10.3 ps, hold +13.3 ps | grade-6; release-2 at 1.125 GHz |
 | SLVT share | at most 28% | partition 13.6%, top 7.1% | (same layout) | grade-3, grade-5 |
-| Cells placed and routed | recorded | partition 27,596, top 41,668 | (same layout) | grade-3, grade-5 |
+| Cells placed and routed | recorded | partition 27,596 (revised 27,600), top 41,668 | (same layout) | grade-3, grade-6 |
+| Whole `make signoff` | ends within a session with time to land, on a machine 1.58 times slower | not met: run release-2 stopped after 3 h 06 min with two top runs left; a whole run would take about 4 h here, 6 h 20 min there | (the same run) | release-2 |
 
-The figures of the partition's four configurations and of the base top at both grades are written
-to `runs/signoff.csv` (`--record`). The revised top's rows there are older: `fpt_top_1200-eco`
-from run grade-4 and `fpt_top-eco` from release 1.0. What is left for release 1.1:
+The figures of all eight configurations are in `runs/signoff.csv` (`--record`): the partition's
+from run grade-3 and eco-3, the tops' from run grade-6. What is left for release 1.1:
 
-- Flat timing at 1.2 GHz fails at SS in functional mode by 3.2 ps, from `m_axis_tready` into the
-  output slice's clock gate (`signoff/pending`). The top's sign-off passes the path at +9.0 ps:
-  the input's budget counts from the mean clock arrival, and flat timing counts the partitions'
-  registers into that mean, so the input launches 12.2 ps later there (run grade-5). Flat timing at
-  1.125 GHz and on the revised design has not run on this layout.
-- The revised top's sign-off runs on this layout, at both grades, and their records.
-- One whole `make signoff` from a clean checkout, and the release record. The one started in run
-  grade-5 was stopped after the top's routing (2 h 09 min in); at its pace a whole run takes about
-  4 hours on this machine, about 6 h 20 min on one 1.58 times slower, which leaves no time to land
-  in a session. The top's detailed routing (56 min) and its sign-off pairs (55 min each) are most
-  of it.
+- One whole `make signoff` from a clean checkout that ends with all eight configurations at
+  SIGNOFF PASS at the release bars. Run release-2 (commit `d35222f`, with the records of run
+  grade-6 pulled in before its top runs) passed six: the partition's four and the base top's two.
+  It stopped on two faults. The top's views step stopped on the test pins' hold against hclk,
+  which the crossings' false path removes (fixed in `flow/common/view_checks.tcl` after the run),
+  so the hand-off was not written. And the machine's disk filled up with earlier runs' caches
+  while the revised top's two sign-off runs and its flat timing at 1.2 GHz ran.
+- The whole run's duration. At run release-2's pace a whole run takes about 4 h here and about
+  6 h 20 min on a machine 1.58 times slower, which leaves little of an eight-hour session to
+  land in. The tops' four sign-off runs (about
+  an hour a pair) and the top's layout (2 h) are most of it, and four side by side ran out of
+  memory (run speed-1).
 
 ## Release 1.0 targets and results
 
@@ -147,19 +154,22 @@ hand-off views of both revisions in `build/handoff/base/` and `build/handoff/eco
 Liberty at WC, TC and BC, netlist, SPEF and the SDC of each mode at each grade). It runs
 `signoff run --release` on all eight configurations (`fpt_channel`, `fpt_top`,
 `fpt_channel_1200`, `fpt_top_1200`, and each with `-D rev=-eco`) and our own checks on both
-revisions, each also on its bad input. The steps form one make graph (`SIGNOFF_JOBS` = 6 at a
+revisions, each also on its bad input. The steps form one make graph (`SIGNOFF_JOBS` = 8 at a
 time): the revised partition, the partition's sign-off runs and its own checks start once the
 partition is routed and run beside the top's layout, which is the longest path, at a lower
-priority. The layout steps keep their thread counts (8 for the flow, 4 for the ECO stage), and each
-sign-off run uses 4 cores (`SIGNOFF_CORES`), since with all cores each the pipeline ran the
-machine out of memory.
+priority. The layout steps keep their thread counts (8 for the flow, 4 for the ECO stage), except
+detailed routing at both levels, which takes 14 (`ROUTE_CORES`), since the router gives the same
+wires at every thread count tried (6, 8 and 14: runs speed-1 and release-2). Each sign-off run
+uses 4 cores (`SIGNOFF_CORES`), and the tops' runs go two at a time with the flat timing beside
+them, since four side by side took the machine out of memory (run speed-1).
 `make signoff RELEASE_FLAGS=--record` runs the same and writes the figures to
 `runs/signoff.csv`, since a release run compares them with that file.
 
 Release 1.0's `make signoff`, the older form with four configurations, took 2 h 46 min in run
-`release-1` (1 h 24 min for the base design, 20 min for the ECO and hand-off, 62 min for the
-checks). The new form has not finished a whole run: the one in run grade-5 was stopped after the
-top's routing, at 2 h 09 min, and at its pace a whole run takes about 4 hours here. Results go to
+`release-1`. Run release-2, the new form from a clean checkout, stopped after 3 h 06 min
+(partition and its sign-off runs 59 min beside the top's layout, top GDS at 2 h 01 min, the base
+top's pair of sign-off runs 59 min), with the revised top's pair left: a whole run takes about 4
+hours here. Results go to
 `build/`, which may be a link to a cache folder. Outside the project's usual place the lock check
 finds no locked copy to compare and reports N/A.
 
@@ -213,12 +223,15 @@ from a report, a review finding or a failing test, and the revised design (ECO) 
 
 ## Open items
 
-- Release 1.1 is not signed off: flat timing at 1.2 GHz misses by 3.2 ps at SS on `m_axis_tready`,
-  and no whole `make signoff` of the new layout has finished; at about 4 hours here it would not
-  fit a session on a machine 1.58 times slower (section Release 1.1).
+- Release 1.1 is not signed off: no whole `make signoff` has yet ended with all eight
+  configurations at SIGNOFF PASS (run release-2 passed six and stopped on the top's views step and
+  a full disk), and at about 4 hours here a whole run would take about 6 h 20 min on a machine
+  1.58 times slower (section Release 1.1).
 - The top's hold stage (`flow/fpt_top/hold_eco.tcl`) stops when a clock net's wires change, but
   that stop has not been seen to fail on a bad input. It leaves six new wire shapes at the default
-  spacing from a ruled clock net rather than the tree's double spacing, and lists them.
+  spacing from a ruled clock net rather than the tree's double spacing, and lists them. Its setup
+  repair may remove buffers off the clock network and then routes their nets again; no run has
+  removed one yet, so that branch has not run.
 - The ECO stage stops when a new wire runs closer to the trunk than the trunk's rule allows. Run
   eco-3 found no way to reroute such a wire that the router followed, so on a base where that
   happens the stage stops rather than pass.
