@@ -172,7 +172,7 @@ $(CHANNEL_VIEWS) &: $(CHANNEL_RESULTS)/$(CHANNEL_ABSTRACT_STAGE).odb $(CHANNEL_V
 	flow/common/abstract.tcl flow/common/view_checks.tcl
 	for corner in WC TC BC; do \
 	  $(CHANNEL_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    CORNERS=$$corner ABSTRACT_STAGE=$(CHANNEL_ABSTRACT_STAGE) VIEW_SDC="$(CHANNEL_VIEW_SDC)" || exit 1; \
+	    CORNERS=$$corner ABSTRACT_STAGE=$(CHANNEL_ABSTRACT_STAGE) VIEW_SDC="$(CHANNEL_VIEW_SDC)" VIEW_DERATES=1 || exit 1; \
 	done
 
 $(CHANNEL_RESULTS)/$(CHANNEL_ABSTRACT_STAGE).odb: $(BUILD)/fpt_channel/flow.sdc
@@ -564,7 +564,7 @@ eco-wires-bad:
 channel-eco-abstract:
 	for corner in WC TC BC; do \
 	  $(CHANNEL_ECO_BACKEND) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    CORNERS=$$corner ABSTRACT_STAGE=6_final VIEW_SDC="$(CHANNEL_VIEW_SDC)" || exit 1; \
+	    CORNERS=$$corner ABSTRACT_STAGE=6_final VIEW_SDC="$(CHANNEL_VIEW_SDC)" VIEW_DERATES=1 || exit 1; \
 	done
 
 # The revised top is the frozen base top. Only its GDS is streamed again, from the same DEF

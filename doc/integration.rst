@@ -17,11 +17,14 @@ and fast corners, the netlist, SPEF and the SDC of each mode at each speed grade
 collects them in ``build/handoff/base/`` and ``build/handoff/eco/`` once both
 revisions are routed, with a folder for each level. Each Liberty view
 is written in a session with that corner alone, from the clock and port
-constraints without driving cells. Each input's setup and hold constraint includes the
-on-chip variation derates of the block's own clock and data paths (5%, 10% on the SRAM
-macro), so that a check at the integrating level equals flat timing across the block's
-edge. The clock-to-output arcs come without derates, and the integrating level derates them
-as cell delays. ``fpt_channel`` appears
+constraints without driving cells. In the views of ``fpt_channel``, each input's setup and
+hold constraint includes the on-chip variation derates of the block's own clock and data paths
+(5%, 10% on the SRAM macro), so that a check at the integrating level equals flat timing across
+the block's edge. The views of ``fpt_top`` give each input's constraints as
+``write_timing_model`` writes them, without those derates, so an integrator adds the block's
+derated share of its clock latency and input paths to their hold and setup margins. The
+clock-to-output arcs come without derates at both levels, and the integrating level derates
+them as cell delays. ``fpt_channel`` appears
 inside ``fpt_top`` only, so the chip sees one block. The SRAM macro
 (``fakeregfile_128x64``) has a typical-only timing view, so every timing figure
 that involves it is an estimate, and its views are taken with a 10% derate.

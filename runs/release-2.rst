@@ -12,9 +12,22 @@ faults ended it:
   adds the derates to a view's input checks (``flow/common/view_checks.tcl``) stopped on every
   constraint without a measured path; at the top, the crossings' ``set_false_path -hold`` from
   clk_core to hclk's registers removes the hold check of the test pins against hclk, while
-  ``write_timing_model`` still writes one. The partition's views have no such constraint. So the
-  hand-off was not written. The step now leaves such constraints as written and lists them (commit
-  after this run).
+  ``write_timing_model`` still writes one. The partition's views have no such constraint, and the
+  top's views had not been written since the step was added. So the hand-off was not written.
+  The step now leaves such a constraint as written and lists it. Run again so on this run's top
+  (WC), it left the two test_mode checks as written and patched 848, but its measure without the
+  derates differed from ``write_timing_model``'s value by up to 2,480 ps on some input, against
+  0.00 ps on every one of the partition's 296 at each corner. So the step now runs only on the
+  partition's views (``VIEW_DERATES=1``), which the top's flow and flat timing read, and stops
+  there above 0.5 ps; the top's hand-off views keep ``write_timing_model``'s input checks without
+  the derates, as in release 1.0. Which top inputs differ, and why, was not looked at.
+
+  On this run's build with the new step: the partition's WC view, written again with
+  ``VIEW_DERATES=1``, is the same file as the run's own (296 constraints, 0.00 ps, none left as
+  written); the top's three views were written without the step (``make top-abstract``); and the
+  top's WC view with ``VIEW_DERATES=1`` stops on the 0.5 ps bound, as it must::
+
+     view_checks: the measure without derates differs from write_timing_model by 2480.15 ps
 - About 3 h 04 min in, the machine's disk filled up (``errno=28``) with earlier runs' caches beside this
   run's 18 GB, while the revised top's two sign-off runs and its flat timing at 1.2 GHz ran. Those
   three ended in errors: ``fpt_top-eco``'s deck could not write a window, its bench could not

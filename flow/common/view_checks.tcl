@@ -14,8 +14,10 @@
 # arrival plus the check less the data path's own delay for hold, the data path's delay plus
 # the check less the clock's arrival for setup. The port's external delay is left out, since
 # the derates scale it too. Output ports are left out, since the view gives those paths
-# combinational arcs. view_checks_patch rewrites a Liberty file and stops on any constraint
-# that has no measurement.
+# combinational arcs. view_checks_patch rewrites a Liberty file. A constraint with no
+# measured path is one whose check the SDC's exceptions remove (at the top, the test pins'
+# hold against hclk, under the crossings' set_false_path -hold): it is left as
+# write_timing_model wrote it, and listed in the step's log and in ::view_checks_unmeasured.
 
 proc view_checks_measure {} {
   set arcs [dict create]
@@ -59,6 +61,7 @@ proc view_checks_patch {lib derated plain} {
   set tr ""
   set patched 0
   set ::view_checks_max_mismatch 0.0
+  set ::view_checks_unmeasured {}
   foreach line $lines {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       set check ""
@@ -68,8 +71,15 @@ proc view_checks_patch {lib derated plain} {
     } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> tr]} {
     } elseif {$check ne "" && $tr ne "" && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
       set key [list $pin $clock $check $tr]
+      if {![dict exists $derated $key] && ![dict exists $plain $key]} {
+        puts "view_checks: no path measured for $check $tr at $pin against $clock, left as written"
+        lappend ::view_checks_unmeasured $key
+        set tr ""
+        lappend out $line
+        continue
+      }
       if {![dict exists $derated $key] || ![dict exists $plain $key]} {
-        error "view_checks: no path measured for $check $tr at $pin against $clock in $lib"
+        error "view_checks: $check $tr at $pin against $clock measured only with or only without the derates in $lib"
       }
       set delta [expr {[dict get $derated $key] - [dict get $plain $key]}]
       set mismatch [expr {abs($value - [dict get $plain $key])}]

@@ -74,8 +74,11 @@ from run grade-3 and eco-3, the tops' from run grade-6. What is left for release
   SIGNOFF PASS at the release bars. Run release-2 (commit `d35222f`, with the records of run
   grade-6 pulled in before its top runs) passed six: the partition's four and the base top's two.
   It stopped on two faults. The top's views step stopped on the test pins' hold against hclk,
-  which the crossings' false path removes (fixed in `flow/common/view_checks.tcl` after the run),
-  so the hand-off was not written. And the machine's disk filled up with earlier runs' caches
+  which the crossings' false path removes, so the hand-off was not written. The step now leaves
+  such a constraint as written and lists it. On the top's views its measure then differed from
+  `write_timing_model` by up to 2,480 ps on some input, so the step now runs only on the
+  partition's views (where the two agree within 0.00 ps, and the step stops above 0.5 ps), and
+  the top's hand-off views keep `write_timing_model`'s input checks without the derates (open). And the machine's disk filled up with earlier runs' caches
   while the revised top's two sign-off runs and its flat timing at 1.2 GHz ran.
 - The whole run's duration. At run release-2's pace a whole run takes about 4 h here and about
   6 h 20 min on a machine 1.58 times slower, which leaves little of an eight-hour session to
