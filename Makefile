@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	channel-synth channel-floorplan channel-place channel-size channel-check channel-check-bad \
 	channel-timing channel-image channel-early channel-abstract channel-route \
 	top-synth top-floorplan top-place top-timing top-image top-floorplan-image top-check top-early \
-	top-route top-hold top-abstract handoff signoff signoff-channel signoff-top signoff-channel-1200 \
+	top-route top-hold top-hold-wires-bad top-abstract handoff signoff signoff-channel signoff-top signoff-channel-1200 \
 	signoff-top-1200 flat-timing-1200 ir-sum-1200 \
 	channel-scan-flush channel-scan-flush-bad top-scan-flush top-check-bad own-checks flat-timing \
 	flat-timing-bad ir-sum ir-sum-bad channel-vt-final top-vt-final clean
@@ -259,6 +259,25 @@ top-hold:
 	  HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN)
 	$(TOP_BACKEND) do-6_final.sdc do-6_report do-gds
 
+# The hold stage's clock wire comparison, run on its own: the stage's output must pass against
+# its input, and a copy with one clock wire moved by a pitch must fail on exactly that net.
+top-hold-wires-bad:
+	mkdir -p $(BUILD)/damaged
+	WIRES_BASE=$(TOP_RESULTS)/5_route.odb WIRES_REVISED=$(TOP_RESULTS)/6_1_fill.odb \
+	  $(OPENROAD_SCRIPT) flow/common/clock_wire_check.tcl > $(BUILD)/damaged/top_clock_wires_same.log
+	cat $(BUILD)/damaged/top_clock_wires_same.log
+	grep -q '^PASS clock_wire_check' $(BUILD)/damaged/top_clock_wires_same.log
+	: > $(BUILD)/damaged/top_clock_wires_keep.txt
+	DAMAGE_IN=$(TOP_RESULTS)/6_1_fill.odb DAMAGE_OUT=$(BUILD)/damaged/top_clock_wires_shift.odb \
+	  DAMAGE_MODE=shift DAMAGE_KEEP=$(BUILD)/damaged/top_clock_wires_keep.txt \
+	  $(OPENROAD_SCRIPT) flow/common/wire_damage.tcl > $(BUILD)/damaged/top_clock_wires_shift.log
+	net=$$(sed -n 's/^wire_damage: shift on //p' $(BUILD)/damaged/top_clock_wires_shift.log); \
+	  test -n "$$net" || exit 1; \
+	  ! WIRES_BASE=$(TOP_RESULTS)/5_route.odb WIRES_REVISED=$(BUILD)/damaged/top_clock_wires_shift.odb \
+	    $(OPENROAD_SCRIPT) flow/common/clock_wire_check.tcl >> $(BUILD)/damaged/top_clock_wires_shift.log || exit 1; \
+	  cat $(BUILD)/damaged/top_clock_wires_shift.log; \
+	  grep -qxF "FAIL clock_wire_check: clock wires changed: $$net" $(BUILD)/damaged/top_clock_wires_shift.log
+
 # Timing views of the top for integration, one session for each corner
 TOP_VIEW_SDC = $(CURDIR)/flow/fpt_top/clock_func$(FLOW_GRADE).sdc $(CURDIR)/flow/fpt_top/ports.sdc
 
@@ -383,8 +402,8 @@ checks-channel-eco: full-channel-eco
 	  fourstate-eco
 
 checks-top: full-top
-	$(CHECKS) top-check top-check-bad top-vt-final top-scan-flush flat-timing flat-timing-bad \
-	  flat-timing-1200
+	$(CHECKS) top-check top-check-bad top-vt-final top-scan-flush top-hold-wires-bad flat-timing \
+	  flat-timing-bad flat-timing-1200
 
 checks-top-eco: full-top-eco checks-top
 	$(CHECKS) top-eco-scan-flush flat-timing-eco flat-timing-1200-eco
@@ -392,7 +411,7 @@ checks-top-eco: full-top-eco checks-top
 # Our own checks of the base design, each with its bad input
 own-checks: channel-check channel-check-bad top-check top-check-bad channel-vt-final top-vt-final \
 	channel-vt-bad channel-masks channel-masks-bad channel-scan-flush channel-scan-flush-bad top-scan-flush \
-	check-fourstate eco-diff-bad flat-timing flat-timing-bad flat-timing-1200 ir-sum ir-sum-bad ir-sum-1200
+	check-fourstate eco-diff-bad top-hold-wires-bad flat-timing flat-timing-bad flat-timing-1200 ir-sum ir-sum-bad ir-sum-1200
 
 # Scan shift through every chain of the final netlists
 channel-scan-flush:

@@ -98,6 +98,19 @@ proc wire_clock_nets {block} {
   return [dict keys $nets]
 }
 
+# Clock nets whose wires differ from the shapes recorded before (a dict of net name to
+# wire_shapes), or that are gone
+proc wire_clock_changes {before block} {
+  set changed {}
+  foreach name [dict keys $before] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [wire_shapes $net] ne [dict get $before $name]} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
 # Compares two sets of signatures and writes one line for each net whose shapes differ.
 # A changed net is allowed only if it is in the allowed list and not on the clock network.
 # Returns the nets that are not allowed.

@@ -202,13 +202,9 @@ foreach entry $ruled_nets {
 }
 
 # The clock network's wires must be as they were.
-set clock_changed {}
-foreach name $clock_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [wire_shapes $net] ne [dict get $clock_before $name]} {
-    lappend clock_changed $name
-  }
-}
+# The same comparison runs on its own, between 5_route.odb and 6_1_fill.odb, in
+# clock_wire_check.tcl, with a bad input (make top-hold-wires-bad).
+set clock_changed [wire_clock_changes $clock_before $block]
 if {[llength $clock_changed] > 0} {
   error "hold_eco: the router changed [llength $clock_changed] clock nets: [lrange $clock_changed 0 9]"
 }
