@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_DIR=$(FLOW_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 .PHONY: all check check-flow check-function check-model check-channel-function check-top-function check-eco-function \
-	check-fourstate \
+	check-fourstate view-checks-bad \
 	check-channel check-top channel-masks channel-masks-bad channel-vt channel-vt-bad top-vt \
 	channel-synth channel-floorplan channel-place channel-size channel-check channel-check-bad \
 	channel-timing channel-image channel-early channel-abstract channel-route \
@@ -39,7 +39,8 @@ check-flow:
 	$(MAKE) -j1 check-top
 
 check-function:
-	$(MAKE) -j1 check-model check-channel-function check-top-function check-eco-function check-fourstate
+	$(MAKE) -j1 check-model check-channel-function check-top-function check-eco-function check-fourstate \
+	  view-checks-bad
 
 check-model:
 	python3 -m pytest -q model
@@ -60,6 +61,10 @@ check-eco-function: eco-sources
 check-fourstate:
 	scripts/fourstate/run.sh
 	scripts/fourstate/selftest.sh
+
+# The timing views' derate step on a small view, and on bad inputs where it must stop
+view-checks-bad:
+	tclsh flow/common/view_checks_selftest.tcl $(BUILD)/view_checks
 
 check-channel: channel-place channel-check channel-check-bad channel-masks channel-masks-bad \
 	channel-vt channel-vt-bad channel-early
@@ -172,7 +177,7 @@ $(CHANNEL_VIEWS) &: $(CHANNEL_RESULTS)/$(CHANNEL_ABSTRACT_STAGE).odb $(CHANNEL_V
 	flow/common/abstract.tcl flow/common/view_checks.tcl
 	for corner in WC TC BC; do \
 	  $(CHANNEL_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    CORNERS=$$corner ABSTRACT_STAGE=$(CHANNEL_ABSTRACT_STAGE) VIEW_SDC="$(CHANNEL_VIEW_SDC)" VIEW_DERATES=1 || exit 1; \
+	    CORNERS=$$corner ABSTRACT_STAGE=$(CHANNEL_ABSTRACT_STAGE) VIEW_SDC="$(CHANNEL_VIEW_SDC)" || exit 1; \
 	done
 
 $(CHANNEL_RESULTS)/$(CHANNEL_ABSTRACT_STAGE).odb: $(BUILD)/fpt_channel/flow.sdc
@@ -395,7 +400,7 @@ so-top-1200-eco: full-top-eco so-channel-1200-eco so-top-1200
 # takes four sessions of about 4 GB, beside two tops' sign-off runs.
 checks-channel: full-channel
 	$(CHECKS) channel-check channel-check-bad channel-vt-final channel-vt-bad channel-masks \
-	  channel-masks-bad channel-scan-flush channel-scan-flush-bad check-fourstate
+	  channel-masks-bad channel-scan-flush channel-scan-flush-bad check-fourstate view-checks-bad
 
 checks-channel-eco: full-channel-eco
 	$(CHECKS) eco-diff-bad eco-wires-bad channel-eco-vt-final channel-eco-masks channel-eco-scan-flush \
@@ -411,7 +416,7 @@ checks-top-eco: full-top-eco checks-top
 # Our own checks of the base design, each with its bad input
 own-checks: channel-check channel-check-bad top-check top-check-bad channel-vt-final top-vt-final \
 	channel-vt-bad channel-masks channel-masks-bad channel-scan-flush channel-scan-flush-bad top-scan-flush \
-	check-fourstate eco-diff-bad top-hold-wires-bad flat-timing flat-timing-bad flat-timing-1200 ir-sum ir-sum-bad ir-sum-1200
+	check-fourstate view-checks-bad eco-diff-bad top-hold-wires-bad flat-timing flat-timing-bad flat-timing-1200 ir-sum ir-sum-bad ir-sum-1200
 
 # Scan shift through every chain of the final netlists
 channel-scan-flush:
@@ -583,7 +588,7 @@ eco-wires-bad:
 channel-eco-abstract:
 	for corner in WC TC BC; do \
 	  $(CHANNEL_ECO_BACKEND) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    CORNERS=$$corner ABSTRACT_STAGE=6_final VIEW_SDC="$(CHANNEL_VIEW_SDC)" VIEW_DERATES=1 || exit 1; \
+	    CORNERS=$$corner ABSTRACT_STAGE=6_final VIEW_SDC="$(CHANNEL_VIEW_SDC)" || exit 1; \
 	done
 
 # The revised top is the frozen base top. Only its GDS is streamed again, from the same DEF

@@ -17,12 +17,17 @@ and fast corners, the netlist, SPEF and the SDC of each mode at each speed grade
 collects them in ``build/handoff/base/`` and ``build/handoff/eco/`` once both
 revisions are routed, with a folder for each level. Each Liberty view
 is written in a session with that corner alone, from the clock and port
-constraints without driving cells. In the views of ``fpt_channel``, each input's setup and
+constraints without driving cells. In the views of both levels, each input's setup and
 hold constraint includes the on-chip variation derates of the block's own clock and data paths
 (5%, 10% on the SRAM macro), so that a check at the integrating level equals flat timing across
-the block's edge. The views of ``fpt_top`` give each input's constraints as
-``write_timing_model`` writes them, without those derates, so an integrator adds the block's
-derated share of its clock latency and input paths to their hold and setup margins. The
+the block's edge. A constraint against a clock other than the one that the input's budget
+counts from keeps ``write_timing_model``'s value without those derates: in the views of
+``fpt_top``, the setup of ``scan_en``, ``test_mode`` and ``rst_core_n`` against ``hclk``, and the
+hold of ``scan_en`` against ``hclk`` (eight constraints at each corner), all of them test and
+reset controls. The hold of ``test_mode`` against ``hclk``, which the crossings' false path
+removes, also stays as written. An integrator adds the block's derated share of its clock
+latency and input paths to those margins. Release 1.1's hand-off, built from commit ``ab1b0ca``,
+gives every input of ``fpt_top`` without the derates. The
 clock-to-output arcs come without derates at both levels, and the integrating level derates
 them as cell delays. ``fpt_channel`` appears
 inside ``fpt_top`` only, so the chip sees one block. The SRAM macro

@@ -18,9 +18,26 @@
 # measured path is one whose check the SDC's exceptions remove (at the top, the test pins'
 # hold against hclk, under the crossings' set_false_path -hold): it is left as
 # write_timing_model wrote it, and listed in the step's log and in ::view_checks_unmeasured.
+# A constraint against a clock other than the one that the input's budget counts from (at the
+# top, scan_en against hclk: its paths into hclk flops fall under the crossings'
+# set_max_delay -ignore_clock_latency, and its paths into hclk clock gates compare edges of two
+# clocks without a common period) is one that this measure does not model: on the top's views
+# its value without derates differed from write_timing_model's by up to 2,480 ps. It is left as
+# written, and listed in the step's log and in ::view_checks_crossing. The input's own clock is
+# read from its start path's tag, and a tag that does not parse stops the step.
+
+proc view_checks_source_clock {end} {
+  set tag [[[$end path] start_path] tag]
+  if {![regexp {^\S+ \S+ [\^v](?:min|max) (\S+) [\^v] } $tag -> clock] \
+      || [llength [get_clocks -quiet $clock]] != 1} {
+    error "view_checks: no launching clock read from the start path's tag: $tag"
+  }
+  return $clock
+}
 
 proc view_checks_measure {} {
   set arcs [dict create]
+  set ::view_checks_crossing_keys [dict create]
   foreach port [all_inputs] {
     set name [get_full_name $port]
     foreach check {hold setup} delay {min max} {
@@ -31,6 +48,11 @@ proc view_checks_measure {} {
           if {[[[$end vertex] pin] is_top_level_port]} continue
           set clock [$end target_clk]
           if {$clock eq "NULL"} continue
+          set key [list $name [get_name $clock] $check $tr]
+          if {[view_checks_source_clock $end] ne [get_name $clock]} {
+            dict set ::view_checks_crossing_keys $key 1
+            continue
+          }
           set path [$end path]
           set internal [expr {[$end data_arrival_time] - [[$path start_path] arrival]}]
           set clock_delay [$end target_clk_delay]
@@ -39,7 +61,6 @@ proc view_checks_measure {} {
           } else {
             set arc [expr {($internal - $clock_delay + [$end margin]) * 1e12}]
           }
-          set key [list $name [get_name $clock] $check $tr]
           if {![dict exists $arcs $key] || $arc > [dict get $arcs $key]} {
             dict set arcs $key $arc
           }
@@ -47,10 +68,15 @@ proc view_checks_measure {} {
       }
     }
   }
+  foreach key [dict keys $::view_checks_crossing_keys] {
+    if {[dict exists $arcs $key]} {
+      error "view_checks: $key measured both within one clock and across clocks"
+    }
+  }
   return $arcs
 }
 
-proc view_checks_patch {lib derated plain} {
+proc view_checks_patch {lib derated plain crossing} {
   set in [open $lib r]
   set lines [split [read $in] \n]
   close $in
@@ -62,6 +88,7 @@ proc view_checks_patch {lib derated plain} {
   set patched 0
   set ::view_checks_max_mismatch 0.0
   set ::view_checks_unmeasured {}
+  set ::view_checks_crossing {}
   foreach line $lines {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       set check ""
@@ -71,6 +98,13 @@ proc view_checks_patch {lib derated plain} {
     } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> tr]} {
     } elseif {$check ne "" && $tr ne "" && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
       set key [list $pin $clock $check $tr]
+      if {[dict exists $crossing $key]} {
+        puts "view_checks: $check $tr at $pin against $clock crosses clocks, left as written"
+        lappend ::view_checks_crossing $key
+        set tr ""
+        lappend out $line
+        continue
+      }
       if {![dict exists $derated $key] && ![dict exists $plain $key]} {
         puts "view_checks: no path measured for $check $tr at $pin against $clock, left as written"
         lappend ::view_checks_unmeasured $key
@@ -93,5 +127,21 @@ proc view_checks_patch {lib derated plain} {
   set file [open $lib w]
   puts -nonewline $file [join $out \n]
   close $file
+  return $patched
+}
+
+# Patches the file and stops unless the measure without derates equals write_timing_model's
+# value within 0.5 ps on every constraint that it patched. view_checks_selftest.tcl runs it on
+# a small file, where it must pass, and on bad inputs, where it must stop.
+proc view_checks_apply {lib derated plain crossing} {
+  set patched [view_checks_patch $lib $derated $plain $crossing]
+  puts "view_checks: $patched input constraints of $lib carry the derates;\
+    largest difference between write_timing_model and the measure without derates\
+    [format %.2f $::view_checks_max_mismatch] ps; left as written: [llength $::view_checks_unmeasured]\
+    with no measured path, [llength $::view_checks_crossing] across clocks"
+  if {$::view_checks_max_mismatch > 0.5} {
+    error "view_checks: the measure without derates differs from write_timing_model by\
+      [format %.2f $::view_checks_max_mismatch] ps in $lib"
+  }
   return $patched
 }
