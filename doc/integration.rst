@@ -27,7 +27,9 @@ hold of ``scan_en`` against ``hclk`` (eight constraints at each corner), all of 
 reset controls. The hold of ``test_mode`` against ``hclk``, which the crossings' false path
 removes, also stays as written. An integrator adds the block's derated share of its clock
 latency and input paths to those margins. Release 1.1's hand-off, built from commit ``ab1b0ca``,
-gives every input of ``fpt_top`` without the derates. The
+gives every input of ``fpt_top`` without the derates: on the same layout its hold constraints at
+BC are then 18.4 to 22.8 ps short on the functional inputs and up to 30.0 ps on ``scan_in``, and
+its setup constraints 16.0 to 26.1 ps short on the functional inputs (run release-3). The
 clock-to-output arcs come without derates at both levels, and the integrating level derates
 them as cell delays. ``fpt_channel`` appears
 inside ``fpt_top`` only, so the chip sees one block. The SRAM macro

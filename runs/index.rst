@@ -459,3 +459,13 @@ figures only show where hold buffers will go.
      - 0 router violations, deck passed (six runs)
      - as grade-3 and grade-6
      - `Release 1.1: the first whole run, stopped by a full disk <release-2.rst>`_
+   * - release-3
+     - all eight configurations
+     - whole make signoff from commit ab1b0ca, 3 h 33 min; all eight configurations SIGNOFF PASS at the release bars, every own check passed
+     - as grade-3 and grade-6
+     - 0
+     - as grade-3 and grade-6
+     - 0
+     - 0 router violations, deck passed (eight runs)
+     - as grade-3 and grade-6
+     - `Release 1.1: both revisions at both grades signed off in one run <release-3.rst>`_

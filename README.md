@@ -10,13 +10,15 @@ files each) under a top level (`fpt_top`).
 
 ![Routed top of run grade-6 without its supply layers: the eight partitions with their two register-file columns each, and the spine with the clock trunk](runs/images/fpt_top_grade6_floorplan.png)
 
-**Release 1.1** adds a 1.2 GHz grade of clk_core (833.3 ps). One layout of each revision is
-closed at 833.3 ps and signed off at both grades, each against its own locked limits and clock
-constraints (`signoff/fpt_channel.toml` and `fpt_top.toml` for 1.125 GHz, `fpt_channel_1200.toml`
-and `fpt_top_1200.toml` for 1.2 GHz). Release 1.1 is **not signed off yet**: every target is met in runs grade-3,
-eco-3 and grade-6, but the one whole `make signoff` (run release-2) stopped after six of its
-eight sign-off runs had passed at the release bars, on a fault in the top's views step and on a
-full disk. The state is in [Release 1.1](#release-11) below.
+**Release 1.1** is commit `ab1b0ca`. It adds a 1.2 GHz grade of clk_core (833.3 ps). One layout
+of each revision is closed at 833.3 ps and signed off at both grades, each against its own locked
+limits and clock constraints (`signoff/fpt_channel.toml` and `fpt_top.toml` for 1.125 GHz,
+`fpt_channel_1200.toml` and `fpt_top_1200.toml` for 1.2 GHz). Both revisions at both grades are
+**signed off**: one `make signoff` from a clean checkout of that commit (run `release-3`, 3 h 33
+min) built both levels and both revisions, wrote the hand-off views of both, and gave SIGNOFF PASS
+at the release bars on all eight configurations, with the locked limits compared and every figure
+within 2% of `runs/signoff.csv`. Every own check passed, and each failed on its bad input. The
+state and what is open are in [Release 1.1](#release-11) below.
 
 **Release 1.0** is commit `6ff26a0`. Both revisions are **signed off**: one `make signoff` from a
 clean checkout of that commit (run `release-1`, 2 h 46 min) built the base design and the revised
@@ -43,48 +45,46 @@ sign-off, so that stage also repairs the inputs' setup 15 ps beyond their budget
 The ECO stage leaves every untouched net's wires exactly as they were and stops otherwise (run
 eco-3).
 
-Figures from the runs named ([runs](runs/index.rst)). Runs grade-3 and eco-3 were made in the
+Figures from the runs named ([runs](runs/index.rst)). Run release-3, from commit `ab1b0ca`, is the
+release run: a clean checkout, an empty `build/`, the lock compared, all eight configurations at
+SIGNOFF PASS with `--release`, and the same partition and top as runs grade-3 and grade-6 (the
+same routed databases and final DEF and netlists). Runs grade-3 and eco-3 were made in the
 working tree before commit `c7d1683`, which records them. The top of run grade-6 is run grade-5's
 top (commit `1a56281`'s flow; its stages before the hold stage are those of commit `e42315f`,
-which also wrote the partition's views) with the hold stage of commit `8bcc1cb`. Run release-2,
-from commit `d35222f`, rebuilt both levels and both revisions and gave the same partition and top
-as runs grade-3 and grade-6 (the same routed databases and final DEF and netlists).
+which also wrote the partition's views) with the hold stage of commit `8bcc1cb`.
 
 | Item | Target | 1.125 GHz grade | 1.2 GHz grade | Source |
 |---|---|---|---|---|
-| Partition, base | SIGNOFF PASS | PASS, setup +93.5 ps (SS), hold +13.3 ps (FF) | PASS, setup +38.0 ps, hold +13.3 ps | grade-3, release-2 |
-| Partition, revised | SIGNOFF PASS, at most 200 cells added or moved | PASS, setup +93.4 ps, hold +13.3 ps, 4 cells added, 0 moved | PASS, setup +37.9 ps, hold +13.3 ps | eco-3, release-2 |
-| Partition power (workload, TT) | recorded | 45.7 mW | 47.0 mW | grade-3 |
-| Partition static drop, worst rail | 0.5% | 0.284% (VDD) | 0.302% (VDD) | grade-3 |
-| Top, base | SIGNOFF PASS, hold at least +10 ps | PASS, setup +78.0 ps, hold +14.6 ps (FF) | PASS, setup +22.5 ps, hold +14.6 ps | grade-6, release-2 |
-| Top, revised | SIGNOFF PASS, the top frozen | PASS, setup +78.0 ps, hold +14.6 ps, 0 cells added or moved | PASS, setup +22.5 ps, hold +14.6 ps | grade-6 (not finished in release-2) |
-| Top power (workload, TT, whole block) | recorded | 381.2 mW (revised 381.3 mW) | 392.8 mW (revised 392.8 mW) | grade-6 |
-| Top static drop, worst rail | 2.5% | 2.014% (VDD) | 2.072% (VDD; revised 2.073%) | grade-6 |
-| Summed drop of both levels (own check) | 3% per rail | VDD 2.298%, VSS 2.181%, both revisions | VDD 2.375%, VSS 2.253%, both revisions | grade-6 |
-| Flat timing, base (own check) | no violation, hold at least +10 ps | setup +65.7 ps (SS func), hold +13.3 ps (FF) | setup +10.2 ps (SS func), hold +13.3 ps (FF) | grade-6, release-2 |
-| Flat timing, revised (own check) | no violation, hold at least +10 ps | setup +65.8 ps, hold +13.3 ps | setup +10.3 ps, hold +13.3 ps | grade-6; release-2 at 1.125 GHz |
-| SLVT share | at most 28% | partition 13.6%, top 7.1% | (same layout) | grade-3, grade-5 |
-| Cells placed and routed | recorded | partition 27,596 (revised 27,600), top 41,668 | (same layout) | grade-3, grade-6 |
-| Whole `make signoff` | ends within a session with time to land, on a machine 1.58 times slower | not met: run release-2 stopped after 3 h 06 min with two top runs left; a whole run would take about 4 h here, 6 h 20 min there | (the same run) | release-2 |
+| Partition, base | SIGNOFF PASS | PASS, setup +93.5 ps (SS), hold +13.3 ps (FF) | PASS, setup +38.0 ps, hold +13.3 ps | release-3 (as grade-3) |
+| Partition, revised | SIGNOFF PASS, at most 200 cells added or moved | PASS, setup +93.4 ps, hold +13.3 ps, 4 cells added, 0 moved | PASS, setup +37.9 ps, hold +13.3 ps | release-3 (as eco-3) |
+| Partition power (workload, TT) | recorded | 45.7 mW | 47.0 mW | release-3 |
+| Partition static drop, worst rail | 0.5% | 0.284% (VDD) | 0.302% (VDD) | release-3 |
+| Top, base | SIGNOFF PASS, hold at least +10 ps | PASS, setup +78.0 ps, hold +14.6 ps (FF) | PASS, setup +22.5 ps, hold +14.6 ps | release-3 (as grade-6) |
+| Top, revised | SIGNOFF PASS, the top frozen | PASS, setup +78.0 ps, hold +14.6 ps, 0 cells added or moved | PASS, setup +22.5 ps, hold +14.6 ps | release-3 (as grade-6) |
+| Top power (workload, TT, whole block) | recorded | 381.2 mW (revised 381.3 mW) | 392.8 mW (revised 392.8 mW) | release-3 |
+| Top static drop, worst rail | 2.5% | 2.014% (VDD) | 2.072% (VDD; revised 2.073%) | release-3 |
+| Summed drop of both levels (own check) | 3% per rail | VDD 2.298%, VSS 2.181%, both revisions | VDD 2.375%, VSS 2.253%, both revisions | release-3 |
+| Flat timing, base (own check) | no violation, hold at least +10 ps | setup +65.7 ps (SS func), hold +13.3 ps (FF) | setup +10.2 ps (SS func), hold +13.3 ps (FF) | release-3 |
+| Flat timing, revised (own check) | no violation, hold at least +10 ps | setup +65.8 ps, hold +13.3 ps | setup +10.3 ps, hold +13.3 ps | release-3 |
+| SLVT share | at most 28% | partition 13.6%, top 7.1% | (same layout) | release-3 |
+| Cells placed and routed | recorded | partition 27,596 (revised 27,600), top 41,668 | (same layout) | release-3 |
+| Whole `make signoff` | ends within a session with time to land, on a machine 1.58 times slower | 3 h 33 min here (run release-3), so about 5 h 37 min there: it ends within an eight-hour session with about 2 h 20 min left, but only about 20 min before the sixth hour | (the same run) | release-3 |
 
 The figures of all eight configurations are in `runs/signoff.csv` (`--record`): the partition's
-from run grade-3 and eco-3, the tops' from run grade-6. What is left for release 1.1:
+from runs grade-3 and eco-3, the tops' from run grade-6; run release-3's lie within 2% of them
+(its record checks passed) and are equal to them as printed above.
 
-- One whole `make signoff` from a clean checkout that ends with all eight configurations at
-  SIGNOFF PASS at the release bars. Run release-2 (commit `d35222f`, with the records of run
-  grade-6 pulled in before its top runs) passed six: the partition's four and the base top's two.
-  It stopped on two faults. The top's views step stopped on the test pins' hold against hclk,
-  which the crossings' false path removes, so the hand-off was not written. The step now leaves
-  such a constraint as written and lists it. On the top's views its measure then differed from
-  `write_timing_model` by up to 2,480 ps on some input, so the step now runs only on the
-  partition's views (where the two agree within 0.00 ps, and the step stops above 0.5 ps), and
-  the top's hand-off views keep `write_timing_model`'s input checks without the derates (open). And the machine's disk filled up with earlier runs' caches
-  while the revised top's two sign-off runs and its flat timing at 1.2 GHz ran.
-- The whole run's duration. At run release-2's pace a whole run takes about 4 h here and about
-  6 h 20 min on a machine 1.58 times slower, which leaves little of an eight-hour session to
-  land in. The tops' four sign-off runs (about
-  an hour a pair) and the top's layout (2 h) are most of it, and four side by side ran out of
-  memory (run speed-1).
+After the release, on the main line (not yet in a whole run):
+
+- The top's hand-off views carry the on-chip variation derates in their input checks, as the
+  partition's do (commit `0e80821`). In release 1.1's views they are missing: on the same layout,
+  the top's hold constraints at BC rise by 18.4 to 22.8 ps on the functional inputs when the
+  derates are counted (run release-3's record), so an integrator of release 1.1 adds about 23 ps
+  to the top's input hold margins at the fast corner. The 2,480 ps that stopped the step on the
+  top's views in run release-2 came only from `scan_en` against hclk, a check across two clocks;
+  such constraints (eight at each corner, all on test and reset controls) stay as written.
+- The hold stage's stop on changed clock wires is seen to fail on a bad input (`make
+  top-hold-wires-bad`, commit `62df8f8`).
 
 ## Release 1.0 targets and results
 
@@ -140,7 +140,7 @@ make check
 This runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels
 (and `--only lock,design` for the 1.2 GHz configurations), `--only lock,design,bench` for the
 revised design at both levels (after `make eco-sources`), the four-state simulation and its
-self-test, the partition's flow through global placement with the floorplan, mask-register and
+self-test, the views' derate step on a small view and its bad inputs, the partition's flow through global placement with the floorplan, mask-register and
 SLVT-share checks (each also on a damaged copy, where it must fail), and `signoff run --early` at
 both levels and both grades. CI runs it through `.ci/run`, which installs the Python packages
 first.
@@ -162,17 +162,16 @@ time): the revised partition, the partition's sign-off runs and its own checks s
 partition is routed and run beside the top's layout, which is the longest path, at a lower
 priority. The layout steps keep their thread counts (8 for the flow, 4 for the ECO stage), except
 detailed routing at both levels, which takes 14 (`ROUTE_CORES`), since the router gives the same
-wires at every thread count tried (6, 8 and 14: runs speed-1 and release-2). Each sign-off run
-uses 4 cores (`SIGNOFF_CORES`), and the tops' runs go two at a time with the flat timing beside
-them, since four side by side took the machine out of memory (run speed-1).
+wires at every thread count tried (6, 8 and 14: runs speed-1, release-2 and release-3). Each
+sign-off run uses 4 cores (`SIGNOFF_CORES`), and the tops' runs go two at a time with the flat
+timing beside them, since four side by side took the machine out of memory (run speed-1).
 `make signoff RELEASE_FLAGS=--record` runs the same and writes the figures to
 `runs/signoff.csv`, since a release run compares them with that file.
 
 Release 1.0's `make signoff`, the older form with four configurations, took 2 h 46 min in run
-`release-1`. Run release-2, the new form from a clean checkout, stopped after 3 h 06 min
-(partition and its sign-off runs 59 min beside the top's layout, top GDS at 2 h 01 min, the base
-top's pair of sign-off runs 59 min), with the revised top's pair left: a whole run takes about 4
-hours here. Results go to
+`release-1`. Release 1.1's, with eight, took 3 h 33 min in run release-3 (partition and its
+sign-off runs 34 min beside the top's layout, top GDS at 1 h 41 min, then the base top's pair of
+sign-off runs 58 min and the revised top's 54 min, at 4 cores each). Results go to
 `build/`, which may be a link to a cache folder. Outside the project's usual place the lock check
 finds no locked copy to compare and reports N/A.
 
@@ -189,6 +188,8 @@ finds no locked copy to compare and reports N/A.
 | No unknown control output after reset (Icarus) | `scripts/fourstate/run.sh` | `scripts/fourstate/selftest.sh` |
 | Registers changed by the ECO, by function (Yosys) | `flow/common/netlist_diff.py` | `make eco-diff-bad` (a fifth changed register, and two equal netlists) |
 | Wires changed by the ECO, net by net against the base (in the ECO stage, and standalone) | `flow/common/wire_compare.tcl`, `wire_check.tcl` | `make eco-wires-bad` (a clock wire moved, a signal wire removed) |
+| Clock wires of the top's hold stage against its input (in the stage, and standalone) | `flow/common/wire_compare.tcl`, `clock_wire_check.tcl` | `make top-hold-wires-bad` (a clock wire moved) |
+| Derates in the timing views' input checks, and their agreement with `write_timing_model` within 0.5 ps (in the views step) | `flow/common/view_checks.tcl` | `make view-checks-bad` (`view_checks_selftest.tcl`: a measure 1 ps off, a constraint measured with the derates only, one reached within a clock and across clocks, a start path that does not parse) |
 
 The revised design runs the SLVT share, mask registers, scan flush, flat timing, summed drop and
 four-state checks again on its own netlists and RTL (`make own-checks-eco`). Flat timing and the
@@ -226,15 +227,20 @@ from a report, a review finding or a failing test, and the revised design (ECO) 
 
 ## Open items
 
-- Release 1.1 is not signed off: no whole `make signoff` has yet ended with all eight
-  configurations at SIGNOFF PASS (run release-2 passed six and stopped on the top's views step and
-  a full disk), and at about 4 hours here a whole run would take about 6 h 20 min on a machine
-  1.58 times slower (section Release 1.1).
-- The top's hold stage (`flow/fpt_top/hold_eco.tcl`) stops when a clock net's wires change, but
-  that stop has not been seen to fail on a bad input. It leaves six new wire shapes at the default
+- Release 1.1's hand-off views of `fpt_top` (commit `ab1b0ca`) give the inputs' setup and hold
+  constraints without the on-chip variation derates, 18.4 to 22.8 ps short on the functional
+  inputs' hold at BC. The main line writes them with the derates (commit `0e80821`), which no whole
+  run has built yet. Eight constraints of the top across two clocks (`scan_en`, `test_mode` and
+  `rst_core_n` against hclk) stay without them there too.
+- A whole run takes 3 h 33 min here (run release-3), about 5 h 37 min on a machine 1.58 times
+  slower, which ends only about 20 minutes before the sixth hour of a session. The tops' two pairs
+  of sign-off runs (58 and 54 min) are a third of it.
+- The top's hold stage (`flow/fpt_top/hold_eco.tcl`) leaves six new wire shapes at the default
   spacing from a ruled clock net rather than the tree's double spacing, and lists them. Its setup
   repair may remove buffers off the clock network and then routes their nets again; no run has
-  removed one yet, so that branch has not run.
+  removed one yet, so that branch has not run. Its clock-wire comparison moved into a procedure
+  that `make top-hold-wires-bad` runs on its own (and sees fail on a bad input); the stage itself
+  has not run since.
 - The ECO stage stops when a new wire runs closer to the trunk than the trunk's rule allows. Run
   eco-3 found no way to reroute such a wire that the router followed, so on a base where that
   happens the stage stops rather than pass.
