@@ -469,3 +469,13 @@ figures only show where hold buffers will go.
      - 0 router violations, deck passed (eight runs)
      - as grade-3 and grade-6
      - `Release 1.1: both revisions at both grades signed off in one run <release-3.rst>`_
+   * - speed-2
+     - fpt_top, both grades
+     - the base top's pair of sign-off runs again on run release-3's build at 7 cores a run: 41 min with the flat timing beside it from the start (0.4 GB of memory left), 39 min with the flat timing 10 min later (27.7 GB at most); both SIGNOFF PASS
+     - as grade-6
+     - 0
+     - as grade-6
+     - 0
+     - deck passed
+     - as grade-6
+     - `The tops' sign-off pair at seven cores a run <speed-2.rst>`_

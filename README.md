@@ -234,7 +234,11 @@ from a report, a review finding or a failing test, and the revised design (ECO) 
   `rst_core_n` against hclk) stay without them there too.
 - A whole run takes 3 h 33 min here (run release-3), about 5 h 37 min on a machine 1.58 times
   slower, which ends only about 20 minutes before the sixth hour of a session. The tops' two pairs
-  of sign-off runs (58 and 54 min) are a third of it.
+  of sign-off runs (58 and 54 min) are a third of it. At 7 cores a run the base pair took 39 min
+  with the flat timing held 10 min behind it, and 41 min with the flat timing beside it from the
+  start, where the machine came within 0.4 GB of its memory (run speed-2). The make graph keeps 4
+  cores a run, since the revised design's flat timing would need the same wait and the slower
+  machine's first phase is longer; neither was run.
 - The top's hold stage (`flow/fpt_top/hold_eco.tcl`) leaves six new wire shapes at the default
   spacing from a ruled clock net rather than the tree's double spacing, and lists them. Its setup
   repair may remove buffers off the clock network and then routes their nets again; no run has
