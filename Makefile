@@ -128,6 +128,32 @@ channel-masks-bad:
 	openroad -no_init -no_splash -exit scripts/damage_mask_registers.tcl
 	! MASK_DB=$(BUILD)/damaged/masks.odb openroad -no_init -no_splash -exit scripts/check_mask_registers.tcl
 
+# Spare cells stay where placement fixed them, tied off and unloaded until the ECO uses them.
+# Spare cells kept where placement put them, tied and open. A damaged copy, with one spare
+# moved by a site and one input off its tie, must fail on exactly those two rules.
+.PHONY: channel-spares channel-spares-bad channel-eco-spares top-spares
+
+channel-spares:
+	SPARE_DB=$(CHANNEL_RESULTS)/6_final.odb SPARE_REFERENCE=$(CHANNEL_PLACED) \
+	$(OPENROAD_SCRIPT) scripts/check_spares.tcl
+
+channel-spares-bad:
+	mkdir -p $(BUILD)/damaged
+	DAMAGE_IN=$(CHANNEL_RESULTS)/6_final.odb DAMAGE_OUT=$(BUILD)/damaged/spares.odb \
+	$(OPENROAD_SCRIPT) scripts/damage_spares.tcl
+	! SPARE_DB=$(BUILD)/damaged/spares.odb SPARE_REFERENCE=$(CHANNEL_PLACED) \
+	$(OPENROAD_SCRIPT) scripts/check_spares.tcl > $(BUILD)/damaged/spares.log
+	cat $(BUILD)/damaged/spares.log
+	test "$$(grep '^FAIL spares' $(BUILD)/damaged/spares.log | cut -d' ' -f3 | tr '\n' ' ')" = "placement inputs "
+
+channel-eco-spares:
+	SPARE_DB=$(CHANNEL_ECO_RESULTS)/6_final.odb SPARE_REFERENCE=$(CHANNEL_RESULTS)/6_final.odb \
+	SPARE_USED=$(CHANNEL_ECO_REPORTS)/6_0_eco_spares.txt $(OPENROAD_SCRIPT) scripts/check_spares.tcl
+
+top-spares:
+	SPARE_DB=$(TOP_RESULTS)/6_final.odb SPARE_REFERENCE=$(TOP_PLACED) \
+	$(OPENROAD_SCRIPT) scripts/check_spares.tcl
+
 # SLVT share of the placed cells
 channel-vt:
 	VT_DB=$(CHANNEL_PLACED) openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
@@ -337,6 +363,7 @@ CHECKS = nice -n 10 $(MAKE) -k -j1
 RELEASE_FLAGS ?= --release
 
 signoff:
+	rm -f $(BUILD)/so-top.start $(BUILD)/so-top-eco.start
 	$(MAKE) -k -j$(SIGNOFF_JOBS) full-signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)"
 
 full-signoff: full-handoff so-top so-top-1200 so-top-eco so-top-1200-eco so-channel so-channel-1200 \
@@ -385,12 +412,14 @@ so-channel-1200-eco: full-channel-eco
 	$(CHECKS) signoff-channel-1200-eco
 
 so-top: full-top so-channel
+	touch $(BUILD)/so-top.start
 	$(CHECKS) signoff-top ir-sum ir-sum-bad
 
 so-top-1200: full-top so-channel-1200
 	$(CHECKS) signoff-top-1200 ir-sum-1200
 
 so-top-eco: full-top-eco so-channel-eco so-top
+	touch $(BUILD)/so-top-eco.start
 	$(CHECKS) signoff-top-eco ir-sum-eco
 
 so-top-1200-eco: full-top-eco so-channel-1200-eco so-top-1200
@@ -400,22 +429,38 @@ so-top-1200-eco: full-top-eco so-channel-1200-eco so-top-1200
 # takes four sessions of about 4 GB, beside two tops' sign-off runs.
 checks-channel: full-channel
 	$(CHECKS) channel-check channel-check-bad channel-vt-final channel-vt-bad channel-masks \
-	  channel-masks-bad channel-scan-flush channel-scan-flush-bad check-fourstate view-checks-bad
+	  channel-masks-bad channel-spares channel-spares-bad channel-scan-flush channel-scan-flush-bad \
+	  check-fourstate view-checks-bad
 
 checks-channel-eco: full-channel-eco
-	$(CHECKS) eco-diff-bad eco-wires-bad channel-eco-vt-final channel-eco-masks channel-eco-scan-flush \
-	  fourstate-eco
+	$(CHECKS) eco-diff-bad eco-wires-bad channel-eco-vt-final channel-eco-masks channel-eco-spares \
+	  channel-eco-scan-flush fourstate-eco
 
 checks-top: full-top
-	$(CHECKS) top-check top-check-bad top-vt-final top-scan-flush top-hold-wires-bad flat-timing \
-	  flat-timing-bad flat-timing-1200
+	$(CHECKS) top-check top-check-bad top-vt-final top-spares top-scan-flush top-hold-wires-bad flat-hold \
+	  flat-timing flat-timing-bad flat-timing-1200
 
 checks-top-eco: full-top-eco checks-top
-	$(CHECKS) top-eco-scan-flush flat-timing-eco flat-timing-1200-eco
+	$(CHECKS) top-eco-scan-flush flat-hold-eco flat-timing-eco flat-timing-1200-eco
+
+# The flat timing waits until the pair of top sign-off runs beside it has run FLAT_HOLD_S
+# seconds, or at most 40 minutes when the pair never starts.
+FLAT_HOLD = for wait in $$(seq 120); do \
+	  test -f $(1) && test $$(( $$(date +%s) - $$(stat -c %Y $(1)) )) -ge $(FLAT_HOLD_S) && break; \
+	  sleep 20; \
+	done
+
+.PHONY: flat-hold flat-hold-eco
+
+flat-hold:
+	$(call FLAT_HOLD,$(BUILD)/so-top.start)
+
+flat-hold-eco:
+	$(call FLAT_HOLD,$(BUILD)/so-top-eco.start)
 
 # Our own checks of the base design, each with its bad input
 own-checks: channel-check channel-check-bad top-check top-check-bad channel-vt-final top-vt-final \
-	channel-vt-bad channel-masks channel-masks-bad channel-scan-flush channel-scan-flush-bad top-scan-flush \
+	channel-vt-bad channel-masks channel-masks-bad channel-spares channel-spares-bad top-spares channel-scan-flush channel-scan-flush-bad top-scan-flush \
 	check-fourstate view-checks-bad eco-diff-bad top-hold-wires-bad flat-timing flat-timing-bad flat-timing-1200 ir-sum ir-sum-bad ir-sum-1200
 
 # Scan shift through every chain of the final netlists
@@ -462,17 +507,23 @@ top-vt-final:
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 4
 
+# The tops' runs take 7 cores each, two at a time. With the flat timing held until they have
+# run 10 minutes, past their peak of memory, a pair took 39 min against 58 at 4 cores, and the
+# machine kept 8.3 GB free (run speed-2).
+SIGNOFF_TOP_CORES ?= 7
+FLAT_HOLD_S ?= 600
+
 signoff-channel:
 	signoff run signoff/fpt_channel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/fpt_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/fpt_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
 
 signoff-channel-1200:
 	signoff run signoff/fpt_channel_1200.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top-1200:
-	signoff run signoff/fpt_top_1200.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/fpt_top_1200.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)
@@ -611,7 +662,7 @@ top-eco-abstract:
 
 # Our own checks on the revised design's netlists, as for the base design. The top's netlist and
 # database are the base ones, so only the checks that read the partition run again.
-OWN_CHECKS_ECO_OTHER := channel-eco-vt-final channel-eco-masks channel-eco-scan-flush top-eco-scan-flush \
+OWN_CHECKS_ECO_OTHER := channel-eco-vt-final channel-eco-masks channel-eco-spares channel-eco-scan-flush top-eco-scan-flush \
 	fourstate-eco eco-wires-bad
 own-checks-eco: $(OWN_CHECKS_ECO_OTHER) flat-timing-eco flat-timing-1200-eco ir-sum-eco ir-sum-1200-eco
 
@@ -650,10 +701,10 @@ signoff-channel-eco:
 	signoff run signoff/fpt_channel.toml -D rev=-eco -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top-eco:
-	signoff run signoff/fpt_top.toml -D rev=-eco -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/fpt_top.toml -D rev=-eco -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
 
 signoff-channel-1200-eco:
 	signoff run signoff/fpt_channel_1200.toml -D rev=-eco -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top-1200-eco:
-	signoff run signoff/fpt_top_1200.toml -D rev=-eco -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/fpt_top_1200.toml -D rev=-eco -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)

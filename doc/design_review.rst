@@ -6,7 +6,8 @@ The plan was reviewed before any design work, from the customer's requirements a
 alone. Each finding below is a concrete case that fails, worked step by step through the plan, and
 the plan was then fixed. DR-1 to DR-14 come from that review, DR-15 to DR-20 from a second review of
 the plan, and DR-21 and DR-22 came up while the RTL was written. DR-23 to DR-25 come from a review
-of the ECO plan, before its script was written. The bench runs in the last column
+of the ECO plan, before its script was written, and DR-26 to DR-31 from a review of the spare
+cells and the metal-only change, before they were built. The bench runs in the last column
 are runs of the top-level testbench, named as in its case generator.
 
 .. list-table::
@@ -191,6 +192,50 @@ are runs of the top-level testbench, named as in its case generator.
      - The revision's flow variant and the sign-off variant named different result folders.
      - Both use the flow variant base-eco.
      - sign-off lock and design of the revision
+   * - DR-26
+     - moderate
+     - For a change that the spares cannot make, the plan only offered moving or adding spares in
+       the base layout. After the base's masks exist that edits a frozen base. A sequencer fix that
+       needs one more flop had no permitted route.
+     - A change beyond the spares takes a base-layer change, made by the change script with at most
+       200 added cells and new flops on existing clock leaves and scan chains. Moving or adding
+       spares in the base is only for this revision, which is designed together with its base.
+     - specification, sections "Spare cells" and "ECO revision"
+   * - DR-27
+     - moderate
+     - The mix held no register, although the requirements expect a few flops in an ECO, and the
+       reason given was a check that had not been run.
+     - Each cluster of the clutter stage and of the south band holds an SDFHx1, on clk_core and on
+       a scan chain from the start, with D tied low. The base's sign-off, its equivalence check
+       among them, runs with them in the netlist.
+     - run spares-1 (sign-off of the base with 24 spare flops), scan flush on the final netlist
+   * - DR-28
+     - moderate
+     - Every per-bin compare and adder exists four times, so a change from ``mag > thr`` to
+       ``mag >= thr`` needs about 29 XOR-class cells against 18 in the clutter stage.
+     - The specification states the spares' scope (single-bit control, enable and select
+       changes, a flop or two, hold fixes) and sends datapath changes to a base-layer change.
+     - specification, section "Spare cells"
+   * - DR-29
+     - minor
+     - The 48 clusters add about 37 um2 of cells after the floorplan, seven times the 5 um2 left
+       over at 52%, so the placed core is fuller than the 52.0% that the sizing gives.
+     - The specification says that the 52% is measured at the floorplan, before the spares, and
+       gives the fill with them. The outline stays as locked.
+     - floorplan check (starting utilization at the floorplan), run spares-1
+   * - DR-30
+     - minor
+     - "About 1.4% of the partition's cells" matched no count, and the coarse grid's count of
+       clusters held only for one origin that the plan did not give.
+     - The specification gives the grid origins and the counts, and the share from the routed
+       partition.
+     - spare check (counts), run spares-1
+   * - DR-31
+     - minor
+     - The claim that each mask register lies within a few microns of a cluster did not hold for
+       the second register on each side, about 12 um from the AND gate that it takes.
+     - The specification gives the distances of the four gates that the change takes.
+     - ECO stage (distance of each spare from its loads), run eco-4
 
 The review also noted that event counters kept in hclk would miss events from
 frames that overrun every 8 cycles, so the counters count in clk_core and reach

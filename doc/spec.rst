@@ -698,6 +698,79 @@ down to ten tracks, so the pitch is 0.48 um and the pins run from 5.388 um to
 ``cfg_*``, ``rpt_*``, ``sts_*`` and ``scan_out``, each bus LSB first, so the
 report bus is on the side of the next collector stage.
 
+Spare cells
+-----------
+
+The partition carries spare cells, so that the next stepping can change its logic in metal
+alone. The mix follows the changes that this block is likely to need. The background mask
+needs one 2-input gate for each of its four mask registers, and a fix in the threshold,
+tracker or sequencer would need a few inverters, NAND and NOR gates, a multiplexer, an XOR
+for a compare, a buffer for a hold fix and now and then a flop. Each cluster holds one of
+each gate, with two inverters, and a tie-low cell that drives all of their inputs. The
+clusters of the clutter stage and of the south band also hold a scan flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx1``
+     - 2
+     - inversions, and the select of the multiplexer
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``
+     - 1 each
+     - 2-input terms, the mask gate among them
+   * - ``AO22x1``
+     - 1
+     - 2:1 multiplexer with a spare inverter, since the kit has no multiplexer cell
+   * - ``XOR2x1``
+     - 1
+     - a compare bit
+   * - ``BUFx2``
+     - 1
+     - a delay for a hold fix
+   * - ``SDFHx1``
+     - 1, in the clutter stage and the south band
+     - a register, on the clock and on a scan chain from the start
+   * - ``TIELOx1``
+     - 1
+     - holds every gate input and the flop's D input low
+
+All spares are LVT, the lower-leakage flavour of the two libraries in use. The gates'
+outputs stay open and the instance names start with ``spare_`` (``spare_NN_<cell>_<index>``,
+the tie cell ``spare_NN_tie_0`` on net ``spare_NN_tie``), so a query finds them.
+
+The clusters stand on a grid of 13.5 um over the rows, with the first centre 6.75 um in from
+the core's south-west corner, in the south band and in the central channel. In the clutter
+stage between the two background macros, where a change is most likely and the path is
+already near the period, a finer grid of 10.242 by 11.2 um over the rows of the channel
+(6 by 3 tiles, a cluster at each tile's centre) takes the place of the coarse one. This
+gives 48 clusters: 24 in the channel outside the clutter stage, 18 in the clutter stage and
+6 in the south band, so 384 spare gates, 24 spare flops and 48 tie cells.
+
+The spare flops are sinks of clk_core from the start, and the scan stitch after them puts
+them on the chains by location like every other flop, so the tree and the chains that every
+later change must keep already include them. Their D input is tied low, so in functional
+mode they hold 0 and drive nothing, and in shift mode they pass the chain on.
+
+The spares are placed by ``flow/common/spare_cells.tcl`` right after global placement and
+before the scan stitch, timing repair and the clock tree. The script finds the row under
+each grid point, places the cluster along it from the point eastwards on free sites, and
+fixes every cell (placement status FIXED). After the stitch every spare is marked
+dont_touch, so that legalisation, repair and the tree work around the spares and never move
+or size them. Fill is added later, around them.
+
+The starting utilization of 52% is measured at the floorplan, before the spares exist. They
+add 456 cells and about 46 um2, which raises the core's fill at placement to about 52.4%.
+
+The spares serve single-bit control, enable and select changes, a flop or two, and hold
+fixes. A change in the per-bin datapath, which exists four times, or in a multi-bit value
+needs more cells of one kind than the spares hold. Such a change, or one that the spares
+cannot make at timing, takes a base-layer change. The change script then adds cells on free
+sites, at most 200, with new flops on existing clock leaves and scan chains.
+
 Top
 ---
 
@@ -749,6 +822,12 @@ fabric pins start two pitches east of the last sample pin: ``smp_valid``, the
 stream (67), the AHB-Lite port (86), ``hclk`` and ``hresetn``, and the scan pins
 (22). They take 177 x 0.48 = 84.96 um, from 670.716 um to 755.676 um, which is
 21.5 um past the partition row and 13.3 um short of the east die edge.
+
+The top carries fewer spare cells than the partition, in the partition's mix and with the
+same script. Clusters stand every 48 um along the middle of the spine, two under each
+partition, near each collector stage. At the east end, where the collector's output
+stage, the stream output and the register file sit, a grid of 17.1 by 11.34 um takes their
+place. This gives 23 clusters, so 184 spare gates and 23 tie cells.
 
 Power
 -----
@@ -1187,17 +1266,25 @@ before the ECO starts. The ECO is a patch to the RTL and a script on the routed 
 database, with the clock tree, macros, top and partition pins frozen and at most
 200 cells added or moved per partition.
 
-The partition holds no spare gates. The patched RTL is synthesised with the base
+The revised design changes metal only. The patched RTL is synthesised with the base
 settings, and the next-state function of every register is compared with the base
-netlist's, with registers matched by name and taken as cut points. The comparison is
-by function because synthesis maps the changed module afresh, so that hundreds of its
-cones change in structure while their function does not. The D-input cones of the
-changed registers are then copied into the routed database as new cells. They are
-placed in the free rows next to their loads while every other cell stays locked, and
-only the nets whose pins changed lose their wires before routing. The change needs one
-2-input gate for each mask register (the crossing flop's inverted output and the
-clutter stage's reset), and the partition's rows have ample room for them, so spares
-would only add leakage and work for the scan and hold repair.
+netlist's, with registers matched by name and taken as cut points. The comparison is by
+function because synthesis maps the changed module afresh, so that hundreds of its cones
+change in structure while their function does not. The D-input cones of the changed
+registers are then built from the spare cells of the routed base (see "Spare cells" under
+"Floorplan"). Each new gate takes the nearest free spare of its cell, or of the same function
+at another drive, measured from its loads. The spare's inputs leave its tie net and join the
+cone's nets, while the tie cell stays in place with its other loads. No cell is added,
+removed, moved or resized, fill included, and only the nets whose pins changed lose their
+wires before routing. The change needs one 2-input AND for each mask register (the crossing
+flop's inverted output and the clutter stage's reset), so it takes the AND2x2 spares of
+four clusters of the clutter stage. Two clusters stand near each background macro's mask
+pins, and each mask register takes the nearer free one, so the gates stand 2.1 to 14.8 um
+(Manhattan) from their registers (run eco-4).
+
+For this revision, which is designed together with its base, a change that the spares could
+not make at timing would be recorded with its cause and met by moving or adding spares in the
+base layout before its masks are made, never by adding cells in the change.
 
 In the worked frames above, the revised design keeps bg[8] = 704, bg[9] = 688 and
 bg[10] = 832 after frame 2, where the base design writes 904, 813 and 856.

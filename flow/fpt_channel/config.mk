@@ -63,5 +63,25 @@ export PDN_TCL = $(FLOW_DIR)/fpt_channel/pdn.tcl
 # usage of M2 to M6. Without the loop, placement takes a minute less and routes the same.
 export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fpt_channel/global_place_post.tcl
 export SCAN_CHAINS = 4
+
+# Spare cells
+# Eight gates and a tie-low cell in each cluster, in LVT, the lower-leakage flavour of the
+# two libraries in use. Clusters stand every 13.5 um over the rows, and every 10.2 by 11.2 um
+# in the clutter stage between the background register files, where a change is most likely
+# and the path is already near the period. The south band is listed again as a grid of its
+# own, so that its clusters get flops. The kit has no 2:1 multiplexer, so AO22 with a spare
+# inverter stands in for one.
+export SPARE_MIX = INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
+  AND2x2_ASAP7_75t_L AO22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+
+# Each cluster of the clutter stage and of the south band, where the sequencer and tracker
+# sit, also holds a scan flop, on the clock and on a chain from the start, since the tree and
+# the chains are frozen for every later change.
+export SPARE_FLOP = SDFHx1_ASAP7_75t_L
+export SPARE_FLOP_GRIDS = 1 2
+export SPARE_CLOCK = clk_core
+export SPARE_GRIDS = 0.54 1.08 81.756 122.04 13.5 13.5, 10.422 54.72 71.874 88.32 10.242 11.2, \
+  0.54 1.08 81.756 14.58 13.5 13.5

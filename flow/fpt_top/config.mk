@@ -54,5 +54,14 @@ export PDN_TCL = $(FLOW_DIR)/fpt_top/pdn.tcl
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.10
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fpt_top/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fpt_top/global_place_post.tcl
 export SCAN_END_EXCLUDE = *_sync/stage?0?*
+
+# Spare cells
+# The partition's mix, in clusters every 48 um along the middle of the spine, and every 17.1
+# by 11.34 um at its east end, where the collector's output stage, the stream output and
+# the register file sit.
+export SPARE_MIX = INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
+  AND2x2_ASAP7_75t_L AO22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_GRIDS = 0.54 1.08 768.42 23.76 48.0 22.68, 700.0 1.08 768.42 23.76 17.1 11.34
