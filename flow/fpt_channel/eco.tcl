@@ -18,11 +18,21 @@ set block [ord::get_db_block]
 source $::env(FLOW_DIR)/common/wire_compare.tcl
 set base_wires [wire_signatures $block]
 
-set eco_new_insts {}
+# Cells of the base, for the same comparison
+proc eco_cell_record {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]
+}
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set base_cells [$inst getName] [eco_cell_record $inst]
+}
+
+set eco_gates {}
+set eco_gate_pins {}
 set eco_moved_pins {}
 set eco_old_nets {}
 set eco_touched_nets {}
-set eco_swept_nets {}
+set eco_spares {}
 
 # Patch commands
 # Names that came from escaped Verilog identifiers keep their brackets escaped in the
@@ -59,12 +69,13 @@ proc eco_pin_net {inst_name pin} {
   return $net
 }
 
+# A new gate of the patch is only recorded here. It is mapped onto a spare cell once all of
+# its connections are known.
 proc eco_add_gate {name master_name} {
-  set master [$::db findMaster $master_name]
-  if {$master eq "NULL"} {
+  if {[$::db findMaster $master_name] eq "NULL"} {
     error "ECO: no cell $master_name"
   }
-  lappend ::eco_new_insts [odb::dbInst_create $::block $master $name]
+  lappend ::eco_gates [list $name $master_name]
 }
 
 proc eco_add_net {name} {
@@ -72,8 +83,10 @@ proc eco_add_net {name} {
 }
 
 proc eco_connect {inst_name pin net} {
-  set inst [eco_find Inst $inst_name]
-  [$inst findITerm $pin] connect $net
+  if {[lsearch -exact -index 0 $::eco_gates $inst_name] < 0} {
+    error "ECO: $inst_name is not a gate of the patch"
+  }
+  dict lappend ::eco_gate_pins $inst_name [list $pin $net]
   lappend ::eco_touched_nets $net
 }
 
@@ -87,66 +100,63 @@ proc eco_move_pin {inst_name pin net} {
   lappend ::eco_touched_nets $old $net
 }
 
-# Old-cone gates left without loads are removed, back to the registers and ports
+# Old-cone gates left without loads stay in place, as a metal-only change must keep every
+# cell, and are listed.
 proc eco_sweep {} {
-  set queue $::eco_old_nets
-  set swept 0
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
+  set unloaded 0
+  foreach net [lsort -unique $::eco_old_nets] {
     if {[$net isSpecial] || [llength [$net getBTerms]] > 0} {
       continue
     }
-    set drivers {}
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers $iterm
-      } elseif {[$iterm isInputSignal]} {
-        incr loads
+    set loads [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+    if {$loads == 0} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          puts "ECO: [[$iterm getInst] getName] now drives nothing and stays in place"
+          incr unloaded
+        }
       }
     }
-    if {$loads > 0 || [llength $drivers] != 1} {
-      continue
-    }
-    set inst [[lindex $drivers 0] getInst]
-    if {[[$inst getMaster] getType] ne "CORE" || [[$inst getMaster] isSequential]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend queue [$iterm getNet]
-      }
-    }
-    puts "ECO: removing [$inst getName] ([[$inst getMaster] getName]), which drives nothing"
-    lappend ::eco_swept_nets [$net getName]
-    set ::eco_touched_nets [lsearch -all -inline -not -exact $::eco_touched_nets $net]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr swept
   }
-  puts "ECO: $swept gates of the old cones removed"
+  puts "ECO: $unloaded gates of the old cones left without loads"
+}
+
+# Function of a cell: its name without drive strength and threshold voltage
+proc eco_function {master_name} {
+  regsub {x[0-9p]+f?_ASAP7_75t_[A-Z]+$} $master_name {} function
+  return $function
 }
 
 # Edits
-remove_fillers
 global_route -start_incremental
 source $::env(ECO_PATCH)
-puts "ECO: [llength $eco_new_insts] new cells, [llength $eco_moved_pins] register inputs moved"
+puts "ECO: [llength $eco_gates] new gates, [llength $eco_moved_pins] register inputs moved"
 
-# Placement of the new cells
-# Each new cell starts at the mean of its loads. Cones are listed from the leaves, so in
-# reverse every load is placed before its driver.
-foreach inst [lreverse $eco_new_insts] {
+# Spare cells
+# Each new gate takes the nearest free spare of its cell, or of its function at another
+# drive. The patch lists cones from the leaves, so in reverse every load of a gate is
+# placed before the gate itself.
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match *_tie_* [$inst getName]]} {
+    lappend spares $inst
+  }
+}
+puts "ECO: [llength $spares] spare cells in the base"
+
+foreach gate [lreverse $eco_gates] {
+  lassign $gate name master_name
   set sum_x 0
   set sum_y 0
   set count 0
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+  foreach entry [dict get $eco_gate_pins $name] {
+    lassign $entry pin net
+    if {[$::db findMaster $master_name] ne "NULL" &&
+        [[[$::db findMaster $master_name] findMTerm $pin] getIoType] ne "OUTPUT"} {
       continue
     }
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal] && [[$load getInst] getPlacementStatus] ne "NONE"} {
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
         set box [$load getBBox]
         incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
         incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -155,46 +165,73 @@ foreach inst [lreverse $eco_new_insts] {
     }
   }
   if {$count == 0} {
-    error "ECO: [$inst getName] drives no placed cell"
+    error "ECO: $name drives no placed cell"
   }
-  set master [$inst getMaster]
-  $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] \
-    [expr {$sum_y / $count - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
+  set target_x [expr {$sum_x / $count}]
+  set target_y [expr {$sum_y / $count}]
+
+  set best ""
+  set best_rank ""
+  foreach spare $spares {
+    set spare_master [[$spare getMaster] getName]
+    if {$spare_master eq $master_name} {
+      set kind 0
+    } elseif {[eco_function $spare_master] eq [eco_function $master_name]} {
+      set kind 1
+    } else {
+      continue
+    }
+    set box [$spare getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $target_x) + abs(([$box yMin] + [$box yMax]) / 2 - $target_y)}]
+    set rank [list $kind $distance]
+    if {$best eq "" || [lindex $rank 0] < [lindex $best_rank 0] ||
+        ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] < [lindex $best_rank 1])} {
+      set best $spare
+      set best_rank $rank
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no free spare cell for $name ($master_name)"
+  }
+  set spares [lsearch -all -inline -not -exact $spares $best]
+
+  # The spare's inputs leave its tie net, which keeps its tie cell and its other loads. Spares
+  # and their tie nets are dont_touch, which is lifted for the edit and set again.
+  set pins [dict get $eco_gate_pins $name]
+  $best setDoNotTouch 0
+  foreach iterm [$best getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      $net setDoNotTouch 0
+      $iterm disconnect
+      $net setDoNotTouch 1
+      lappend eco_touched_nets $net
+    }
+  }
+  foreach entry $pins {
+    lassign $entry pin net
+    set iterm [$best findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "ECO: spare [$best getName] has no pin $pin"
+    }
+    $iterm connect $net
+  }
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      error "ECO: input [$iterm getName] of spare [$best getName] is left open"
+    }
+  }
+  $best setDoNotTouch 1
+  lappend eco_spares [list $name [$best getName]]
+  set box [$best getBBox]
+  puts [format "ECO: %s (%s) on spare %s (%s) at (%.3f, %.3f), %.1f um from its loads" $name $master_name \
+    [$best getName] [[$best getMaster] getName] [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+    [expr {[lindex $best_rank 1] / 1000.0}]]
 }
 
-set locked {}
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
-  if {$inst ni $eco_new_insts && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-set moved {}
-foreach inst [$block getInsts] {
-  if {$inst ni $eco_new_insts && [dict get $before [$inst getName]] ne [$inst getLocation]} {
-    lappend moved $inst
-  }
-}
-puts "ECO: [llength $moved] existing cells moved by legalisation"
-
-# A moved cell would take its nets, the clock leaf among them, out of their wires.
-if {[llength $moved] > 0} {
-  error "ECO: legalisation moved [join [lmap inst $moved {$inst getName}] {, }]"
-}
-foreach inst $eco_new_insts {
-  set box [$inst getBBox]
-  puts [format "ECO: %s %s at (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] \
-    [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
-}
+set stream [open $::env(REPORTS_DIR)/6_0_eco_spares.txt w]
+puts $stream [join [lmap entry $eco_spares {lindex $entry 1}] \n]
+close $stream
 
 # Timing of the new paths
 # The new nets have no parasitics yet, which is the pessimistic case for hold.
@@ -246,25 +283,54 @@ set ruled_nets {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     lappend ruled_nets [list $net [$net getNonDefaultRule] [wire_record $net] [eco_geometry $net]]
-    $net setNonDefaultRule NULL
   }
 }
-puts "ECO: rule taken off [llength $ruled_nets] nets for the routing"
-
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
-
-set eco_net_names [lsort -unique [concat [lmap net $eco_touched_nets {$net getName}] $eco_swept_nets]]
 
 # The router writes the trunk's wires again without their rule. Where their shapes are
 # unchanged, the base wires with their rule are written back, and any other change is left
 # for the comparison below to report.
-foreach entry $ruled_nets {
-  lassign $entry net rule steps geometry
-  $net setNonDefaultRule $rule
-  if {[eco_geometry $net] eq $geometry} {
-    wire_replay $net $steps
-  } else {
-    puts "ECO: the router changed the wires of [$net getName]"
+proc eco_detailed_route {report} {
+  foreach entry $::ruled_nets {
+    [lindex $entry 0] setNonDefaultRule NULL
+  }
+  puts "ECO: rule taken off [llength $::ruled_nets] nets for the routing"
+  detailed_route -output_drc $report -verbose 1
+  foreach entry $::ruled_nets {
+    lassign $entry net rule steps geometry
+    $net setNonDefaultRule $rule
+    if {[eco_geometry $net] eq $geometry} {
+      wire_replay $net $steps
+    } else {
+      puts "ECO: the router changed the wires of [$net getName]"
+    }
+  }
+}
+
+eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+set eco_net_names [lsort -unique [lmap net $eco_touched_nets {$net getName}]]
+
+# Clearance from the trunk
+# A new wire that the router put closer to a ruled clock net than its rule is routed once
+# more with the clock's rule on its own net, which keeps it at the rule's spacing from every
+# neighbour. The net keeps the rule.
+set faults [wire_rule_clearance $block $eco_net_names]
+foreach fault $faults {
+  puts "ECO: closer than the rule allows: $fault"
+}
+if {[llength $faults] > 0} {
+  set crowded [lsort -unique [lmap fault $faults {lindex $fault 0}]]
+  puts "ECO: [llength $crowded] nets routed again under the clock rule: [join $crowded {, }]"
+  global_route -start_incremental
+  foreach name $crowded {
+    set net [$block findNet $name]
+    $net setNonDefaultRule [lindex $ruled_nets 0 1]
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc_2.rpt
+  set faults [wire_rule_clearance $block $eco_net_names]
+  foreach fault $faults {
+    puts "ECO: closer than the rule allows after the second routing: $fault"
   }
 }
 
@@ -284,19 +350,29 @@ close $stream
 if {[llength $forbidden] > 0} {
   error "ECO: wires changed outside the ECO's nets or on the clock network: [join $forbidden {, }]"
 }
-
-set faults [wire_rule_clearance $block $eco_net_names]
-foreach fault $faults {
-  puts "ECO: closer than the rule allows: $fault"
-}
 if {[llength $faults] > 0} {
   error "ECO: [llength $faults] new wires stand closer to a ruled clock net than its spacing"
 }
 
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+# Cells against the base
+# A metal-only change keeps every cell, fill included, with its cell, place and orientation.
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]} {
+    lappend changed_cells "$name added"
+  } elseif {[dict get $base_cells $name] ne [eco_cell_record $inst]} {
+    lappend changed_cells "$name changed"
+  }
+  dict unset base_cells $name
+}
+foreach name [dict keys $base_cells] {
+  lappend changed_cells "$name removed"
+}
+puts "ECO: [llength $changed_cells] cells added, removed, moved or resized"
+if {[llength $changed_cells] > 0} {
+  error "ECO: not a metal-only change: [join [lrange $changed_cells 0 19] {, }]"
+}
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(ECO_BASE)/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
