@@ -1,0 +1,259 @@
+========
+Releases
+========
+
+A release of Cerussite-FPT is one commit from which a single ``make signoff``, started from a
+clean checkout with an empty ``build/``, builds both levels of both revisions, writes their
+hand-off views and gives SIGNOFF PASS at the release bars (``signoff run --release``) on every
+configuration, with the locked limits compared. Every own check must pass in the same run and
+fail on its bad input. Each release run has its own record among the `runs <../runs/index.rst>`_,
+with its stage times, its sign-off lines and the figures of each configuration.
+
+The release run
+===============
+
+``make signoff`` rebuilds the partition, its timing views (one corner per session, with the
+on-chip variation derates in their input checks) and then the top, whose last layout stage
+repairs setup and hold on the routed database. For the revised design it patches the sources,
+synthesizes the patched RTL, runs the layout ECO on the routed base partition, and writes the
+revised partition's views and the revised top's GDS and views. The hand-off views of both
+revisions go to ``build/handoff/base/`` and ``build/handoff/eco/`` (GDS, LEF, Liberty at WC, TC
+and BC, netlist, SPEF and the SDC of each mode at each grade). It then runs
+``signoff run --release`` on all eight configurations (``fpt_channel``, ``fpt_top``,
+``fpt_channel_1200``, ``fpt_top_1200``, and each with ``-D rev=-eco``) and our own checks on
+both revisions, each also on its bad input.
+
+The steps form one make graph that runs ``SIGNOFF_JOBS`` (8) steps at a time. The top's layout
+is the longest path. The revised partition, the partition's sign-off runs and its own checks
+start once the partition is routed, and run beside the top's layout at a lower priority. The
+layout steps keep their thread counts (8 for the flow, 4 for the ECO stage), except detailed
+routing at both levels, which takes 14 (``ROUTE_CORES``). This is safe because the router gives
+the same wires at every thread count tried (6, 8 and 14, see runs speed-1, release-2 and
+release-3). Each sign-off run uses 4 cores (``SIGNOFF_CORES``). The tops' runs go two at a time
+with the flat timing beside them, since four side by side took the machine out of memory (run
+speed-1).
+
+``make signoff RELEASE_FLAGS=--record`` runs the same and writes the figures to
+``runs/signoff.csv``, which a release run compares its own figures with. Results go to
+``build/``, which may be a link to a cache folder. Outside the project's usual place the lock
+check finds no locked copy to compare and reports N/A.
+
+Release 1.0, with four configurations, took 2 h 46 min (run release-1). Release 1.1, with eight,
+took 3 h 33 min (run release-3). Where that time goes is in the stage times of the record
+"Release 1.1: both revisions at both grades signed off in one run".
+
+Release 1.1
+===========
+
+Release 1.1 is commit ``ab1b0ca``, and its release run is run release-3. It adds a 1.2 GHz grade
+of clk_core (833.3 ps). One layout of each revision is closed at 833.3 ps and signed off at both
+grades, each grade against its own locked limits and clock constraints
+(``signoff/fpt_channel.toml`` and ``fpt_top.toml`` for 1.125 GHz, ``fpt_channel_1200.toml`` and
+``fpt_top_1200.toml`` for 1.2 GHz). Run release-3 gave SIGNOFF PASS at the release bars on all
+eight configurations, and every own check passed and failed on its bad input. The figures of each
+configuration are in its record, "Release 1.1: both revisions at both grades signed off in one
+run".
+
+How the layout was closed
+-------------------------
+
+Run grade-1 set the flow's constraints to 833.3 ps, which closed setup at both levels by repair alone. The
+partition then needed more hold margin where the routed layout lost it (runs grade-2 and
+grade-3).
+
+At the top, the partition's timing views turned out to leave the on-chip variation derates out
+of their input checks, so the top met hold on the views and missed it in flat timing. The views
+now carry the derates, and a hold stage on the routed top repairs what detailed routing takes
+(run grade-5). Flat timing counts the inputs' budgets from a later clock arrival than the top's
+sign-off does, so that stage also repairs the inputs' setup 15 ps beyond their budgets (run
+grade-6). The ECO stage leaves the wires of every untouched net exactly as they were, and stops
+otherwise (run eco-3).
+
+Run release-3
+-------------
+
+Run release-3 started from a clean checkout of ``ab1b0ca`` with an empty ``build/`` and the lock
+compared, and produced the same partition and top as runs grade-3 and grade-6 (the same routed
+databases, final DEF and netlists). Runs grade-3 and eco-3 were made in the working tree before
+commit ``c7d1683``, which records them. The top of run grade-6 is run grade-5's top (the flow of
+commit ``1a56281``, whose stages before the hold stage are those of commit ``e42315f``, which
+also wrote the partition's views) with the hold stage of commit ``8bcc1cb``.
+
+The figures in ``runs/signoff.csv`` (written with ``--record``) come from runs grade-3 and eco-3
+for the partition and from run grade-6 for the tops. Run release-3's figures lie within 2% of
+them, as its record checks passed, and are equal to them to the printed digit.
+
+After the release
+-----------------
+
+Two changes on the main line came after release 1.1 and have not yet been through a whole run.
+
+The top's hand-off views carry the on-chip variation derates in their input checks, as the
+partition's do (commit ``0e80821``). In release 1.1's views they are missing. On the same layout,
+the top's hold constraints at BC rise by 18.4 to 22.8 ps on the functional inputs when the
+derates are counted (run release-3), so an integrator of release 1.1 adds about 23 ps to the
+top's input hold margins at the fast corner. The 2,480 ps that stopped the step on the top's
+views in run release-2 came only from ``scan_en`` against hclk, a check across two clocks. Such
+constraints (eight at each corner, all on test and reset controls) stay as written.
+
+The hold stage's stop on changed clock wires is seen to fail on a bad input
+(``make top-hold-wires-bad``, commit ``62df8f8``).
+
+Release 1.0
+===========
+
+Release 1.0 is commit ``6ff26a0``, and its release run is run release-1. Both revisions are
+signed off. Run release-1 built the base design and the revised design (the ECO) at both levels,
+wrote the hand-off views of both, and gave SIGNOFF PASS at the release bars on ``fpt_channel``,
+``fpt_top``, ``fpt_channel-eco`` and ``fpt_top-eco``, with the locked limits compared. Every own
+check passed on both revisions, and each failed on its bad input (run once, on the base design).
+The figures equal those recorded in ``runs/signoff.csv``. The RTL is frozen at commit
+``fa7e99a``.
+
+The revised design, in which a bin that crosses the threshold during a DETECT dump keeps its
+background, is a patch in ``eco/`` and a layout ECO on the routed base partition. It adds one
+AND2 for each of the four background mask registers and moves nothing, and the partition's pins
+and the top's own layout are unchanged.
+
+Figures are from run release-1 unless another run is named. Run release-1 gave the same netlists
+and layouts as run rebuild-4. Figures through a register file rest on its typical-only view and
+are estimates.
+
+Base design
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Measured
+     - Source
+   * - clk_core
+     - 1.125 GHz (888.8 ps), setup uncertainty 27 ps, hold 8 ps
+     - partition +53.2 ps setup (SS), +10.0 ps hold (FF); top +44.4 ps (SS), +10.0 ps (FF)
+     - release-1
+   * - hclk
+     - 400 MHz, AHB-Lite delays 1.25 ns
+     - setup and hold met
+     - release-1
+   * - Flat timing
+     - no violation across the hierarchy
+     - setup +44.4 ps (SS func), +221.0 ps (SS shift), hold +10.0 ps (FF), no unconstrained
+       endpoint
+     - release-1
+   * - Clock slew
+     - 60 ps at the clock pins (TT)
+     - partition 18.2 ps, top 41.0 ps
+     - release-1
+   * - Signal slew
+     - Liberty's 320 ps at every corner
+     - both levels pass electrical
+     - release-1
+   * - Throughput
+     - 256 cycles per 512-bin pulse
+     - 256
+     - release-1
+   * - Report latency
+     - at most 300 cycles
+     - 186 in the workload run, 187 worst over all runs
+     - release-1
+   * - Partition outline
+     - 10,133 um2 at most (52% starting utilization)
+     - 82.296 x 123.12 um, 10,132 um2, 52.0% at the floorplan
+     - release-1
+   * - Top outline
+     - 113,776 um2 at most, channels of at most 12 um
+     - 768.96 x 147.96 um, 113,775 um2, channels 10.152 um
+     - release-1, place-2
+   * - Layers
+     - partitions M1 to M6, top to M7, M8 and M9 for power
+     - partition M2 to M6, top M2 to M7
+     - release-1
+   * - DRC
+     - no marker beyond a stock block's rules
+     - none at either level
+     - release-1
+   * - SLVT share
+     - at most 28% of cells
+     - partition 13.7%, top 9.4% (routed)
+     - release-1
+   * - Static IR drop
+     - 3% per rail (0.5% partition, 2.5% top)
+     - partition 0.252% VDD, 0.258% VSS; top 2.009% VDD, 1.909% VSS; sums 2.261% and 2.167%
+     - release-1
+   * - Power
+     - no limit, recorded
+     - partition 45.6 mW, whole block 379.5 mW (workload run, TT)
+     - release-1
+   * - Cells
+     - partition about 26,000, top 23,500 planned
+     - 26,034 and 23,238 synthesized, 27,320 and 31,523 placed and routed
+     - release-1
+   * - Coverage
+     - 90% lines and branches
+     - 99.6% / 99.57% (partition), 99.7% / 99.71% (top)
+     - bench-clamps-1, release-1
+   * - Mutants
+     - 85% of all, 70% in control
+     - 29/30 and 18/20 (partition), 28/30 and 18/20 (top)
+     - release-1
+   * - Scan
+     - every chain shifts on the final netlists
+     - all four partition chains and all ten top chains pass
+     - release-1
+
+Revised design (ECO)
+--------------------
+
+The revised partition of run release-1 is the same as run eco-2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Measured
+     - Source
+   * - Change
+     - a bin that crosses the threshold in a DETECT dump keeps its background
+     - the revised bench passes its 12 runs at both levels and fails 10 of 12 on the base RTL
+     - bench-eco-1, release-1
+   * - Cells added plus moved
+     - at most 200 per partition
+     - 4 added, 0 moved or removed, 23 nets rerouted
+     - release-1, eco-2
+   * - Frozen
+     - clock tree, macros, pins, pin order, outline, and the top unchanged
+     - partition 0 changes in 8 kinds (mask registers and new gates excepted), top 0 changes in
+       9 kinds
+     - release-1
+   * - clk_core
+     - as the base design
+     - partition +53.5 ps setup (SS), +9.1 ps hold (FF); top +44.4 ps (SS), +10.0 ps (FF), as
+       the base top
+     - release-1
+   * - Crossing flag to mask register
+     - met at SS and FF
+     - setup +642.7 ps or more (SS), hold +38.9 ps or more (FF), flow constraints
+     - eco-1
+   * - Flat timing
+     - no violation
+     - setup +44.4 ps (SS func), hold +9.1 ps (FF), no unconstrained endpoint
+     - release-1
+   * - Static IR drop
+     - as the base design
+     - partition 0.252% / 0.258%; top 2.009% / 1.909%, sums 2.261% / 2.167%
+     - release-1
+   * - Coverage
+     - 90% lines and branches
+     - 99.6% / 99.57% (partition), 99.74% / 99.71% (top)
+     - release-1
+   * - Mutants
+     - 85% of all, 70% in control
+     - 29/30 and 17/20 (partition), 28/30 and 18/20 (top)
+     - release-1
+   * - Scan
+     - every chain shifts
+     - all chains pass on the revised netlists
+     - release-1
