@@ -12,7 +12,15 @@ report_worst_slack -min -digits 1
 
 # Clock gates and partitions
 source [file join [file dirname [info script]] clock_balance.tcl]
-::clock_balance BUFx2_ASAP7_75t_L 20 $::env(CHANNEL_VIEWS)/fpt_channel_WC.lib
+::clock_balance BUFx2_ASAP7_75t_L 20 $::env(CLOCK_BALANCE_REACH) $::env(CHANNEL_VIEWS)/fpt_channel_WC.lib
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Scan chains by clock leaf
+source [file join [file dirname [info script]] scan_reorder.tcl]
+::scan_reorder
+estimate_parasitics -placement
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
