@@ -16,18 +16,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/fpt_top/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/fpt_top/cts.tcl
 export TOP_SDC = $(FLOW_SDC)
+# Groups up to this many ps (SS) after the partitions set the balance target too.
+export CLOCK_BALANCE_REACH = 70
 # The hold stage's input budgets (hold_eco.sdc)
 export HOLD_ECO_SDC = $(FLOW_DIR)/fpt_top/hold_eco.sdc
 
 # Timing repair
 # The flow reads one extracted corner at the end and sign-off each corner on its own, so
-# hold is repaired with some margin. At 15 ps the routed top read +1.3 ps at FF on a register
-# behind the status clock gate's balance chain (run grade-1), so detailed routing took up to
-# 14 ps from what global routing had left. At 30 ps, repair after the tree added 14,045 hold
-# buffers and still left -116 ps on scan inputs that it could not repair (RSZ-0064), so
-# the top aims 25.
+# hold is repaired with some margin. The routed hold stage (hold_eco.tcl) repairs what
+# detailed routing takes, so the flow aims at that stage's own 14 ps. At 25 ps nearly every
+# scan shift path sat under the margin, and repair after the tree and after global routing
+# added 15,145 hold buffers (run grade-6).
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 14
 
 # Global routing
 # Ahead of it, register clock pins over CLOCK_LEAF_REACH um from their leaf buffer get a

@@ -127,7 +127,7 @@ proc ::balance_chain {inst pin_name count buffer_cell} {
   $iterm connect $net
 }
 
-proc ::clock_balance {buffer_cell stage_ps liberty} {
+proc ::clock_balance {buffer_cell stage_ps reach_ps liberty} {
   set block [ord::get_db_block]
   set insertion [::balance_insertion $liberty]
   puts [format "Clock balance: partition insertion %.1f ps" $insertion]
@@ -146,8 +146,11 @@ proc ::clock_balance {buffer_cell stage_ps liberty} {
         }
         dict set arrivals $group $latency
       }
-      # The partitions set the target where a clock reaches them. A group that is later
-      # still stays late, so that one deep branch does not delay the whole tree.
+      # The partitions set the target where a clock reaches them, raised to the latest group
+      # within reach_ps of them. A group that is later still stays late, so that one deep
+      # branch does not delay the whole tree. Left below a later group, the registers that
+      # feed it needed hold buffers for the whole difference: the collector's stage 5 and 6
+      # entries, 58 ps after the partitions at SS, took about 2,500 of them (run grade-6).
       if {![dict exists $targets $clock]} {
         set blocks {}
         dict for {group arrival} $arrivals {
@@ -159,7 +162,14 @@ proc ::clock_balance {buffer_cell stage_ps liberty} {
         if {[llength $blocks] == 0} {
           set blocks [dict values $arrivals]
         }
-        dict set targets $clock [tcl::mathfunc::max {*}$blocks]
+        set target [tcl::mathfunc::max {*}$blocks]
+        set reach [expr {$target + $reach_ps}]
+        dict for {group arrival} $arrivals {
+          if {$arrival > $target && $arrival <= $reach} {
+            set target $arrival
+          }
+        }
+        dict set targets $clock $target
       }
       set target [dict get $targets $clock]
       puts [format "Clock balance: pass %d, %s registers to %.1f ps" $pass $clock $target]
