@@ -479,3 +479,23 @@ figures only show where hold buffers will go.
      - deck passed
      - as grade-6
      - `The tops' sign-off pair at seven cores a run <speed-2.rst>`_
+   * - spares-1
+     - fpt_channel
+     - GDS with 48 clusters of spare cells (408 spares, 24 of them flops on the chains), placed after global placement; SIGNOFF PASS at both grades, not recorded
+     - +42.3 (1.2 GHz), +97.8 (1.125 GHz) at sign-off
+     - 0
+     - +11.5 at sign-off (FF)
+     - 0
+     - 0 router violations, deck passed
+     - 3,804
+     - `Spare cells in the partition <spares-1.rst>`_
+   * - hold-1
+     - fpt_top
+     - global routing from run grade-6's placement, with the chains ordered again by clock leaf after the tree, the clock balance target raised to the latest group within 70 ps, and a hold margin of 14 ps: 3,333 hold buffers against 15,145
+     - +11.0 (flow, 1.2 GHz)
+     - 0
+     - +14.0 (flow)
+     - 0
+     - not routed
+     - not recorded
+     - `Hold buffers of the top at their causes <hold-1.rst>`_
