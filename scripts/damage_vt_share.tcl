@@ -4,6 +4,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   set name [[$inst getMaster] getName]
   if {[regsub {_L$} $name {_SL} twin]} {
     set master [$db findMaster $twin]
