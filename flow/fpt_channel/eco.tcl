@@ -311,23 +311,55 @@ set eco_net_names [lsort -unique [lmap net $eco_touched_nets {$net getName}]]
 
 # Clearance from the trunk
 # A new wire that the router put closer to a ruled clock net than its rule is routed once
-# more with the clock's rule on its own net, which keeps it at the rule's spacing from every
-# neighbour. The net keeps the rule.
+# more. Routing blockages then fill the band between the default spacing and the rule's
+# spacing beside the clock wire, next to the fault, so that the router keeps the wire at
+# the rule's spacing there. The clock's neighbours in the base stand outside that band,
+# and the blockages go again after the routing. A rule of its own on the net did not help,
+# since the router kept the same via enclosure next to the trunk.
 set faults [wire_rule_clearance $block $eco_net_names]
 foreach fault $faults {
   puts "ECO: closer than the rule allows: $fault"
 }
 if {[llength $faults] > 0} {
-  set crowded [lsort -unique [lmap fault $faults {lindex $fault 0}]]
-  puts "ECO: [llength $crowded] nets routed again under the clock rule: [join $crowded {, }]"
+  set reach 500
+  set blockages {}
+  set crowded {}
+  foreach fault $faults {
+    if {![regexp {^(\S+) \S+ (\S+) \((-?\d+) (-?\d+) (-?\d+) (-?\d+)\) \((-?\d+) (-?\d+) (-?\d+) (-?\d+)\) spacing (\d+)$} \
+          $fault -> name layer_name ax1 ay1 ax2 ay2 bx1 by1 bx2 by2 spacing]} {
+      error "ECO: unread clearance fault: $fault"
+    }
+    lappend crowded $name
+    set layer [[$db getTech] findLayer $layer_name]
+    set gap [$layer getSpacing]
+    set bands [list \
+      [list [expr {$bx1 - $spacing}] [expr {$by2 + $gap}] [expr {$bx2 + $spacing}] [expr {$by2 + $spacing}]] \
+      [list [expr {$bx1 - $spacing}] [expr {$by1 - $spacing}] [expr {$bx2 + $spacing}] [expr {$by1 - $gap}]] \
+      [list [expr {$bx1 - $spacing}] [expr {$by1 - $spacing}] [expr {$bx1 - $gap}] [expr {$by2 + $spacing}]] \
+      [list [expr {$bx2 + $gap}] [expr {$by1 - $spacing}] [expr {$bx2 + $spacing}] [expr {$by2 + $spacing}]]]
+    foreach band $bands {
+      lassign $band x1 y1 x2 y2
+      set x1 [expr {max($x1, $ax1 - $reach)}]
+      set y1 [expr {max($y1, $ay1 - $reach)}]
+      set x2 [expr {min($x2, $ax2 + $reach)}]
+      set y2 [expr {min($y2, $ay2 + $reach)}]
+      if {$x1 < $x2 && $y1 < $y2 && $x1 < $ax2 && $x2 > $ax1 && $y1 < $ay2 && $y2 > $ay1} {
+        lappend blockages [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+        puts "ECO: routing blockage on $layer_name ($x1 $y1 $x2 $y2)"
+      }
+    }
+  }
+  set crowded [lsort -unique $crowded]
+  puts "ECO: [llength $crowded] nets routed again beside [llength $blockages] blockages: [join $crowded {, }]"
   global_route -start_incremental
   foreach name $crowded {
-    set net [$block findNet $name]
-    $net setNonDefaultRule [lindex $ruled_nets 0 1]
-    odb::dbWire_destroy [$net getWire]
+    odb::dbWire_destroy [[$block findNet $name] getWire]
   }
   global_route -end_incremental
   eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc_2.rpt
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
   set faults [wire_rule_clearance $block $eco_net_names]
   foreach fault $faults {
     puts "ECO: closer than the rule allows after the second routing: $fault"
