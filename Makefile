@@ -609,6 +609,8 @@ eco-diff-bad:
 channel-eco: channel-eco-diff
 	$(CHANNEL_ECO_BACKEND) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(FLOW_DIR)/fpt_channel/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(CHANNEL_RESULTS) ECO_PATCH=$(ECO_PATCH)
+	$(CHANNEL_ECO_BACKEND) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(FLOW_DIR)/fpt_channel/eco_check.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_check ECO_BASE=$(CHANNEL_RESULTS)
 	$(CHANNEL_ECO_BACKEND) NUM_CORES=$(ECO_THREADS) do-6_report do-gds
 
 # The wire comparison of the ECO stage, run on its own: the revised database must pass, and

@@ -14,18 +14,7 @@ set_propagated_clock [all_clocks]
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Wires of the base, for the comparison after routing
 source $::env(FLOW_DIR)/common/wire_compare.tcl
-set base_wires [wire_signatures $block]
-
-# Cells of the base, for the same comparison
-proc eco_cell_record {inst} {
-  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]
-}
-set base_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set base_cells [$inst getName] [eco_cell_record $inst]
-}
 
 set eco_gates {}
 set eco_gate_pins {}
@@ -268,61 +257,29 @@ foreach net [lsort -unique $eco_touched_nets] {
 puts "ECO: wires of $rerouted nets destroyed, [llength [lsort -unique $eco_touched_nets]] nets to route"
 global_route -end_incremental
 
-# The clock trunk's non-default rule is taken off for the routing and put back after it.
-# The trunk's pin connections carry no rule in the base wires, and neighbours stand at the
-# default spacing from them. A second detailed_route holds them to the rule all the same,
-# finds 25 spacing violations against the rails and two neighbours, and reroutes the trunk
-# and eight signal nets next to it, with no edit at all as well. The rule only doubles the
-# spacing, so the trunk's shapes are the same without it, and the new wires are checked
-# against it after the routing.
-proc eco_geometry {net} {
-  lsearch -all -inline -not -regexp [wire_shapes $net] {^(path|rule) }
-}
+source $::env(FLOW_DIR)/fpt_channel/eco_route.tcl
+set ruled_nets [eco_ruled_nets $block]
 
-set ruled_nets {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend ruled_nets [list $net [$net getNonDefaultRule] [wire_record $net] [eco_geometry $net]]
-  }
-}
-
-# The router writes the trunk's wires again without their rule. Where their shapes are
-# unchanged, the base wires with their rule are written back, and any other change is left
-# for the comparison below to report.
-proc eco_detailed_route {report} {
-  foreach entry $::ruled_nets {
-    [lindex $entry 0] setNonDefaultRule NULL
-  }
-  puts "ECO: rule taken off [llength $::ruled_nets] nets for the routing"
-  detailed_route -output_drc $report -verbose 1
-  foreach entry $::ruled_nets {
-    lassign $entry net rule steps geometry
-    $net setNonDefaultRule $rule
-    if {[eco_geometry $net] eq $geometry} {
-      wire_replay $net $steps
-    } else {
-      puts "ECO: the router changed the wires of [$net getName]"
-    }
-  }
-}
-
-eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+eco_detailed_route $ruled_nets $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 set eco_net_names [lsort -unique [lmap net $eco_touched_nets {$net getName}]]
 
 # Clearance from the trunk
 # A new wire that the router put closer to a ruled clock net than its rule is routed once
-# more. Routing blockages then fill the band between the default spacing and the rule's
-# spacing beside the clock wire, next to the fault, so that the router keeps the wire at
-# the rule's spacing there. The clock's neighbours in the base stand outside that band,
-# and the blockages go again after the routing. A rule of its own on the net did not help,
-# since the router kept the same via enclosure next to the trunk.
+# more, in the next session (eco_check.tcl), since a second detailed_route in this one keeps
+# the design that the first read. Shapes of a temporary supply net then fill the band
+# between the default spacing and the rule's spacing beside the clock wire, next to the
+# fault, so that the router keeps the wire at the rule's spacing there. The clock's
+# neighbours in the base stand outside that band.
 set faults [wire_rule_clearance $block $eco_net_names]
 foreach fault $faults {
   puts "ECO: closer than the rule allows: $fault"
 }
 if {[llength $faults] > 0} {
   set reach 500
-  set blockages {}
+  set keepout [odb::dbNet_create $block eco_keepout]
+  $keepout setSpecial
+  $keepout setSigType GROUND
+  set keepout_wire [odb::dbSWire_create $keepout ROUTED]
   set crowded {}
   foreach fault $faults {
     if {![regexp {^(\S+) \S+ (\S+) \((-?\d+) (-?\d+) (-?\d+) (-?\d+)\) \((-?\d+) (-?\d+) (-?\d+) (-?\d+)\) spacing (\d+)$} \
@@ -344,67 +301,18 @@ if {[llength $faults] > 0} {
       set x2 [expr {min($x2, $ax2 + $reach)}]
       set y2 [expr {min($y2, $ay2 + $reach)}]
       if {$x1 < $x2 && $y1 < $y2 && $x1 < $ax2 && $x2 > $ax1 && $y1 < $ay2 && $y2 > $ay1} {
-        lappend blockages [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
-        puts "ECO: routing blockage on $layer_name ($x1 $y1 $x2 $y2)"
+        odb::dbSBox_create $keepout_wire $layer $x1 $y1 $x2 $y2 STRIPE
+        puts "ECO: keep-out shape on $layer_name ($x1 $y1 $x2 $y2)"
       }
     }
   }
-  set crowded [lsort -unique $crowded]
-  puts "ECO: [llength $crowded] nets routed again beside [llength $blockages] blockages: [join $crowded {, }]"
-  global_route -start_incremental
-  foreach name $crowded {
+  foreach name [lsort -unique $crowded] {
     odb::dbWire_destroy [[$block findNet $name] getWire]
-  }
-  global_route -end_incremental
-  eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc_2.rpt
-  foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
-  }
-  set faults [wire_rule_clearance $block $eco_net_names]
-  foreach fault $faults {
-    puts "ECO: closer than the rule allows after the second routing: $fault"
+    puts "ECO: $name left for routing again"
   }
 }
 
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
-
-# Wires against the base
-# Only the nets of the new gates and of the moved pins may have new wires. The list is kept
-# for the standalone check (wire_check.tcl).
 set stream [open $::env(REPORTS_DIR)/6_0_eco_nets.txt w]
 puts $stream [join $eco_net_names \n]
 close $stream
-set forbidden [wire_compare $base_wires [wire_signatures $block] $eco_net_names [wire_clock_nets $block] \
-  $::env(REPORTS_DIR)/6_0_eco_wires.rpt]
-set stream [open $::env(REPORTS_DIR)/6_0_eco_wires.rpt]
-puts -nonewline [read $stream]
-close $stream
-if {[llength $forbidden] > 0} {
-  error "ECO: wires changed outside the ECO's nets or on the clock network: [join $forbidden {, }]"
-}
-if {[llength $faults] > 0} {
-  error "ECO: [llength $faults] new wires stand closer to a ruled clock net than its spacing"
-}
-
-# Cells against the base
-# A metal-only change keeps every cell, fill included, with its cell, place and orientation.
-set changed_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $base_cells $name]} {
-    lappend changed_cells "$name added"
-  } elseif {[dict get $base_cells $name] ne [eco_cell_record $inst]} {
-    lappend changed_cells "$name changed"
-  }
-  dict unset base_cells $name
-}
-foreach name [dict keys $base_cells] {
-  lappend changed_cells "$name removed"
-}
-puts "ECO: [llength $changed_cells] cells added, removed, moved or resized"
-if {[llength $changed_cells] > 0} {
-  error "ECO: not a metal-only change: [join [lrange $changed_cells 0 19] {, }]"
-}
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_BASE)/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_0_eco.odb
