@@ -499,3 +499,13 @@ figures only show where hold buffers will go.
      - not routed
      - not recorded
      - `Hold buffers of the top at their causes <hold-1.rst>`_
+   * - eco-4
+     - fpt_channel
+     - the revised partition as a metal-only change on run spares-1's base: four AND2x2 spares taken, 0 cells added, moved, removed or resized, 13 nets rerouted, one of them again in a session of its own to keep the trunk's spacing; frozen (with base_layers) and equiv pass
+     - +608.0 on the new paths (WC, before extraction)
+     - 0
+     - +16.5 on the new paths (BC, before extraction)
+     - 0
+     - 0 router violations
+     - as spares-1
+     - `The revised design as a metal-only change <eco-4.rst>`_
