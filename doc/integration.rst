@@ -36,6 +36,12 @@ inside ``fpt_top`` only, so the chip sees one block. The SRAM macro
 (``fakeregfile_128x64``) has a typical-only timing view, so every timing figure
 that involves it is an estimate, and its views are taken with a 10% derate.
 
+The main line's views of ``fpt_top`` (run rebuild-5) carry the derates, and come from a tree whose
+clock balance target for clk_core lies 60 ps later than in release 1.1 (563.7 against 503.5 ps at
+SS). Their hold constraints at BC lie
+9 to 89 ps above release 1.1's on the functional inputs (``smp_data`` up to 89.4 ps), and those
+of ``test_mode`` up to 77.7 ps below.
+
 Revisions
 =========
 

@@ -15,7 +15,7 @@ The release run
 ``make signoff`` rebuilds the partition, its timing views (one corner per session, with the
 on-chip variation derates in their input checks) and then the top, whose last layout stage
 repairs setup and hold on the routed database. For the revised design it patches the sources,
-synthesizes the patched RTL, runs the layout ECO on the routed base partition, and writes the
+synthesizes the patched RTL, builds the revised partition from the base's spare cells as a metal-only change, and writes the
 revised partition's views and the revised top's GDS and views. The hand-off views of both
 revisions go to ``build/handoff/base/`` and ``build/handoff/eco/`` (GDS, LEF, Liberty at WC, TC
 and BC, netlist, SPEF and the SDC of each mode at each grade). It then runs
@@ -29,9 +29,10 @@ start once the partition is routed, and run beside the top's layout at a lower p
 layout steps keep their thread counts (8 for the flow, 4 for the ECO stage), except detailed
 routing at both levels, which takes 14 (``ROUTE_CORES``). This is safe because the router gives
 the same wires at every thread count tried (6, 8 and 14, see runs speed-1, release-2 and
-release-3). Each sign-off run uses 4 cores (``SIGNOFF_CORES``). The tops' runs go two at a time
-with the flat timing beside them, since four side by side took the machine out of memory (run
-speed-1).
+release-3). The partition's sign-off runs use 4 cores each (``SIGNOFF_CORES``) and the tops' 7
+(``SIGNOFF_TOP_CORES``). The tops' runs go two at a time, since four side by side took the
+machine out of memory (run speed-1), and the flat timing beside each pair waits until the pair
+has run 10 minutes (``FLAT_HOLD_S``), past its peak of memory (run speed-2).
 
 ``make signoff RELEASE_FLAGS=--record`` runs the same and writes the figures to
 ``runs/signoff.csv``, which a release run compares its own figures with. Results go to
@@ -98,6 +99,100 @@ constraints (eight at each corner, all on test and reset controls) stay as writt
 
 The hold stage's stop on changed clock wires is seen to fail on a bad input
 (``make top-hold-wires-bad``, commit ``62df8f8``).
+
+Release 1.1 targets and results
+-------------------------------
+
+Figures from run release-3, whose partition and top are those of runs grade-3, eco-3 and grade-6.
+Setup is read at SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - 1.125 GHz base
+     - 1.125 GHz revised
+     - 1.2 GHz base
+     - 1.2 GHz revised
+   * - Partition sign-off, setup / hold
+     - SIGNOFF PASS
+     - PASS, +93.5 / +13.3 ps
+     - PASS, +93.4 / +13.3 ps
+     - PASS, +38.0 / +13.3 ps
+     - PASS, +37.9 / +13.3 ps
+   * - Partition cells added / moved by the ECO
+     - at most 200
+     - –
+     - 4 / 0
+     - –
+     - 4 / 0
+   * - Partition static drop, worst rail (VDD)
+     - 0.5%
+     - 0.284%
+     - 0.284%
+     - 0.302%
+     - 0.302%
+   * - Partition power (workload, TT)
+     - recorded
+     - 45.7 mW
+     - 45.7 mW
+     - 47.0 mW
+     - 47.0 mW
+   * - Top sign-off, setup / hold
+     - SIGNOFF PASS, hold at least +10 ps
+     - PASS, +78.0 / +14.6 ps
+     - PASS, +78.0 / +14.6 ps
+     - PASS, +22.5 / +14.6 ps
+     - PASS, +22.5 / +14.6 ps
+   * - Top cells added or moved by the ECO
+     - 0 (the top is frozen)
+     - –
+     - 0
+     - –
+     - 0
+   * - Top static drop, worst rail (VDD)
+     - 2.5%
+     - 2.014%
+     - 2.014%
+     - 2.072%
+     - 2.073%
+   * - Top power (workload, TT, whole block)
+     - recorded
+     - 381.2 mW
+     - 381.3 mW
+     - 392.8 mW
+     - 392.8 mW
+   * - Summed drop of both levels, VDD / VSS (own check)
+     - 3% per rail
+     - 2.298% / 2.181%
+     - 2.298% / 2.181%
+     - 2.375% / 2.253%
+     - 2.375% / 2.253%
+   * - Flat timing, setup (SS func) / hold (own check)
+     - no violation, hold at least +10 ps
+     - +65.7 / +13.3 ps
+     - +65.8 / +13.3 ps
+     - +10.2 / +13.3 ps
+     - +10.3 / +13.3 ps
+
+The same layout serves both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Measured
+   * - SLVT share
+     - at most 28%
+     - partition 13.6%, top 7.1%
+   * - Cells placed and routed
+     - recorded
+     - partition 27,596 (revised 27,600), top 41,668
+   * - Whole ``make signoff``
+     - ends within a session with time to land, on a machine 1.58 times slower
+     - 3 h 33 min here, about 5 h 37 min there: about 2 h 20 min left in an eight-hour session, but only about 20 min before the sixth hour
 
 Release 1.0
 ===========

@@ -748,7 +748,9 @@ stage between the two background macros, where a change is most likely and the p
 already near the period, a finer grid of 10.242 by 11.2 um over the rows of the channel
 (6 by 3 tiles, a cluster at each tile's centre) takes the place of the coarse one. This
 gives 48 clusters: 24 in the channel outside the clutter stage, 18 in the clutter stage and
-6 in the south band, so 384 spare gates, 24 spare flops and 48 tie cells.
+6 in the south band, so 384 spare gates, 24 spare flops and 48 tie cells. The 408 spares are
+1.45% of the routed partition's 28,115 cells, and no flop lies more than 17.2 um from a cluster's
+centre (run spares-1).
 
 The spare flops are sinks of clk_core from the start, and the scan stitch after them puts
 them on the chains by location like every other flop, so the tree and the chains that every

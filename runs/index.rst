@@ -509,3 +509,13 @@ figures only show where hold buffers will go.
      - 0 router violations
      - as spares-1
      - `The revised design as a metal-only change <eco-4.rst>`_
+   * - rebuild-5
+     - all eight configurations
+     - whole make signoff --record from commit 595bca7 with release 1.2's design; partition SIGNOFF PASS at both grades; top SIGNOFF FAIL at both grades on port skew (45.1 ps) and one DRC marker; 4,310 hold buffers at the top
+     - +42.3 / +97.8 (partition), +22.4 / +77.9 (top) at sign-off
+     - 0
+     - +11.5 (partition), +12.8 (top) at FF
+     - 0
+     - one V1.S.2 marker at the top
+     - 3,804 (partition), 5,624 (top)
+     - `Release 1.2's layouts built and recorded <rebuild-5.rst>`_

@@ -11,42 +11,52 @@ It is built in ASAP7 with OpenROAD-flow-scripts as eight hardened receive-channe
 ![Routed top of run grade-6 without supply layers: eight partitions with two register-file columns each, and the spine](runs/images/fpt_top_grade6_floorplan.png)
 
 Two revisions are delivered. In the revised design (the ECO), a bin that crosses the threshold
-during a DETECT dump keeps its background. It is a patch in `eco/` and a layout ECO on the routed
-base partition that adds one AND2 for each of the four background mask registers and moves
-nothing. The RTL (`rtl/`) is frozen at commit `fa7e99a` (`TRACK_BINS` = 24), and a later RTL
-change needs a reason from a report, a review finding or a failing test.
+during a DETECT dump keeps its background. It is a patch in `eco/` and, on the main line, a
+metal-only change on the routed base partition. Both levels carry spare cells (specification,
+section "Spare cells"), and the change wires four of the partition's AND2 spares to the background
+mask registers, with no cell added, moved, removed or resized. The RTL (`rtl/`) is frozen at
+commit `fa7e99a` (`TRACK_BINS` = 24), and a later RTL change needs a reason from a report, a
+review finding or a failing test.
 
 **Release 1.1** (commit `ab1b0ca`) is **signed off** at both grades and both revisions. One
 `make signoff` from a clean checkout (run release-3) gave SIGNOFF PASS at the release bars on all
-eight configurations, and every own check passed and failed on its bad input. Earlier releases
-are described in [Releases](doc/releases.rst), and every run is listed in [Runs](runs/index.rst).
+eight configurations, and every own check passed and failed on its bad input. Its targets table and
+the earlier releases are in [Releases](doc/releases.rst), and every run is listed in
+[Runs](runs/index.rst).
+
+**Release 1.2** (spare cells, the metal-only revision, the top's hold repair at its causes and the
+top's views with the derates) is on the main line and **not signed off**. Run rebuild-5 built it
+from a clean checkout (commit `595bca7`, with the fixes of commits `5c31547`, `5ae8e1e` and
+`ac037d0` taken in before their steps) and recorded its figures. The partition passes sign-off at
+both grades. The top fails two items at both grades: the port skew of the sample registers of
+channels 4 to 6 (45.1 ps against 44.4 and 41.7 ps) and one DRC marker. Both stand in
+`signoff/pending`, and the release run has not been made.
 
 ## Targets and results
 
-Figures are from run release-3 (release 1.1), whose partition and top are those of runs grade-3,
-eco-3 and grade-6. Setup is read at SS and hold at FF. Timing figures through a register file rest
-on its typical-only view and are estimates.
+Figures of the main line from run rebuild-5, base design. Setup is read at SS and hold at FF.
+Timing figures through a register file rest on its typical-only view and are estimates.
 
-| Item | Target | 1.125 GHz base | 1.125 GHz revised | 1.2 GHz base | 1.2 GHz revised |
-|---|---|---|---|---|---|
-| Partition sign-off, setup / hold | SIGNOFF PASS | PASS, +93.5 / +13.3 ps | PASS, +93.4 / +13.3 ps | PASS, +38.0 / +13.3 ps | PASS, +37.9 / +13.3 ps |
-| Partition cells added / moved by the ECO | at most 200 | – | 4 / 0 | – | 4 / 0 |
-| Partition static drop, worst rail (VDD) | 0.5% | 0.284% | 0.284% | 0.302% | 0.302% |
-| Partition power (workload, TT) | recorded | 45.7 mW | 45.7 mW | 47.0 mW | 47.0 mW |
-| Top sign-off, setup / hold | SIGNOFF PASS, hold at least +10 ps | PASS, +78.0 / +14.6 ps | PASS, +78.0 / +14.6 ps | PASS, +22.5 / +14.6 ps | PASS, +22.5 / +14.6 ps |
-| Top cells added or moved by the ECO | 0 (the top is frozen) | – | 0 | – | 0 |
-| Top static drop, worst rail (VDD) | 2.5% | 2.014% | 2.014% | 2.072% | 2.073% |
-| Top power (workload, TT, whole block) | recorded | 381.2 mW | 381.3 mW | 392.8 mW | 392.8 mW |
-| Summed drop of both levels, VDD / VSS (own check) | 3% per rail | 2.298% / 2.181% | 2.298% / 2.181% | 2.375% / 2.253% | 2.375% / 2.253% |
-| Flat timing, setup (SS func) / hold (own check) | no violation, hold at least +10 ps | +65.7 / +13.3 ps | +65.8 / +13.3 ps | +10.2 / +13.3 ps | +10.3 / +13.3 ps |
+| Item | Target | 1.125 GHz | 1.2 GHz |
+|---|---|---|---|
+| Partition sign-off, setup / hold | SIGNOFF PASS | PASS, +97.8 / +11.5 ps | PASS, +42.3 / +11.5 ps |
+| Partition static drop, worst rail | 0.5% | 0.266% | 0.283% |
+| Partition power (workload, TT) | recorded | 45.6 mW | 47.0 mW |
+| Top sign-off, setup / hold | SIGNOFF PASS, hold at least +10 ps | FAIL (port skew 45.1 ps against 44.4, one DRC marker), +77.9 / +12.8 ps | FAIL (port skew 45.1 ps against 41.7, one DRC marker), +22.4 / +12.8 ps |
+| Top static drop, worst rail | 2.5% | 2.012% | 2.070% |
+| Top power (workload, TT, whole block) | recorded | 380.6 mW | 392.0 mW |
+| Summed drop of both levels (own check) | 3% per rail | pass | pass |
+| Flat timing, setup (SS func) / hold (own check) | no violation, hold at least +10 ps | +77.9 / +11.5 ps | not finished in run rebuild-5 |
+| Revised partition, cells added / moved / resized | metal only, at most 200 added or moved | 0 / 0 / 0, four AND2 spares taken, 13 nets rerouted (run eco-4) | (same layout) |
 
 The same layout serves both grades.
 
 | Item | Target | Measured |
 |---|---|---|
-| SLVT share | at most 28% | partition 13.6%, top 7.1% |
-| Cells placed and routed | recorded | partition 27,596 (revised 27,600), top 41,668 |
-| Whole `make signoff` | ends within a session with time to land, on a machine 1.58 times slower | 3 h 33 min here, about 5 h 37 min there: about 2 h 20 min left in an eight-hour session, but only about 20 min before the sixth hour |
+| SLVT share | at most 28% | partition 13.3%, top 9.5% |
+| Cells placed and routed | recorded | partition 28,115, of them 408 spares and 48 tie cells; top 31,358, of them 184 spares and 23 tie cells |
+| Hold buffers of the top | at most 5,000, hold at least +10 ps at FF | 4,310 (15,165 in release 1.1), hold +12.8 ps |
+| Whole `make signoff` | at most about 3 h here | not measured: run rebuild-5 shared the machine and its revised design's steps were rerun by hand |
 
 ## Test
 
@@ -78,25 +88,22 @@ Verilog, KLayout, and Python 3.11 with pytest, numpy and docutils.
 
 ## Open items
 
-- Release 1.1's hand-off views of `fpt_top` give the inputs' setup and hold constraints without
-  the on-chip variation derates, 18.4 to 22.8 ps short on the functional inputs' hold at BC. The
-  main line writes them with the derates (commit `0e80821`), but no whole run has built that yet.
-  Eight constraints across two clocks (`scan_en`, `test_mode` and `rst_core_n` against hclk) stay
-  without derates there too.
-- On the slower machine a whole run ends only about 20 minutes before the sixth hour. The tops' two
-  pairs of sign-off runs (58 and 54 min) are a third of it. At 7 cores a run, the base pair took 39
-  min with the flat timing held 10 min behind it, and 41 min with the flat timing beside it from
-  the start, where the machine came within 0.4 GB of its memory (run speed-2). The make graph keeps
-  4 cores a run, since the revised design's flat timing would need the same wait and the slower
-  machine's first phase is longer. Neither was run.
-- The top's hold stage (`flow/fpt_top/hold_eco.tcl`) leaves six new wire shapes at the default
-  spacing from a ruled clock net, not the tree's double spacing, and lists them. No run has yet
-  taken the branch of its setup repair that removes buffers off the clock network and routes
-  their nets again. Its clock-wire comparison is a procedure that `make top-hold-wires-bad` runs
-  alone and sees fail on a bad input, and the stage itself has not run since.
-- The ECO stage stops when a new wire runs closer to the trunk than the trunk's rule allows. Run
-  eco-3 found no reroute of such a wire that the router followed, so on such a base the stage
-  stops rather than pass.
+- The top fails sign-off's port skew at both grades (run rebuild-5). The raised clock balance
+  target, which cut the hold buffers, put spine taps 8 and 11 a whole balance buffer past it, and
+  one trunk branch routed about 12 ps slower than its twin. Rounding the port registers' groups
+  down in the balance is the planned fix, not yet run.
+- One DRC marker (V1.S.2) among the collector's stage 2 clock gates at the top, not yet traced.
+- Release 1.2 has no release run yet. The tops' sign-off runs take 7 cores each with the flat
+  timing held 10 minutes behind each pair (`SIGNOFF_TOP_CORES`, `FLAT_HOLD_S`), and the top has
+  a quarter of release 1.1's hold buffers, but no whole run has timed the result alone.
+- The top's hold stage (`flow/fpt_top/hold_eco.tcl`) leaves new wire shapes at the default
+  spacing from a ruled clock net and lists them: 391 in run rebuild-5, against six before. Its
+  setup repair has never taken the branch that removes buffers off the clock network.
+- Release 1.1's views of `fpt_top` lack the on-chip variation derates in their input checks, 18.4
+  to 22.8 ps short on the functional inputs' hold at BC (integration notes). The main line's views
+  carry them (run rebuild-5).
+- The top's input hold constraints at BC rose by up to 89 ps against release 1.1's views (run
+  rebuild-5), from the derates and the later clock arrival at its registers.
 - The header comment of `clutter_filter.sv` in the revised RTL (`eco/rtl.patch`) still describes
   only the base behaviour. The revised behaviour is in the specification, section "ECO revision".
 - `make eco-rtl` and `make eco-sources` both write the patched RTL copy.
@@ -107,3 +114,4 @@ Verilog, KLayout, and Python 3.11 with pytest, numpy and docutils.
   configuration sets them (run bench-eco-2).
 - The tracker's velocity clamp cannot be reached from the ports and stays uncovered (run
   bench-clamps-1).
+- Sign-off's DRC deck draws 231 of the top's 1,155 windows in each run.
