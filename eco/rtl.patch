@@ -1,6 +1,15 @@
 --- a/rtl/clutter_filter.sv
 +++ b/rtl/clutter_filter.sv
-@@ -59,8 +59,8 @@
+@@ -3,6 +3,8 @@
+ // (accumulator minus background, 6 fraction bits) gives the magnitude and the crossing flag of
+ // each bin, and the background moves towards the accumulator by foreground / 2^k, rounded half up.
+ // A LOAD dump reads the background as zero with k = 0, so it writes the accumulator itself.
++// In a DETECT dump a bin that crosses the threshold keeps its background, since its half of the
++// background write is masked.
+ module clutter_filter (
+   input  logic             clk,
+   input  logic             rst_n,
+@@ -59,8 +61,8 @@
    logic [3:0]       d4_round;
    logic [3:0][31:0] d4_background;
  
@@ -11,7 +20,7 @@
    (* keep *)
    logic [3:0]       background_mask;
  
-@@ -184,7 +184,7 @@
+@@ -184,7 +186,7 @@
      if (!rst_n) begin
        background_mask <= '0;
      end else begin

@@ -104,8 +104,6 @@ Verilog, KLayout, and Python 3.11 with pytest, numpy and docutils.
   carry them (run rebuild-5).
 - The top's input hold constraints at BC rose by up to 89 ps against release 1.1's views (run
   rebuild-5), from the derates and the later clock arrival at its registers.
-- The header comment of `clutter_filter.sv` in the revised RTL (`eco/rtl.patch`) still describes
-  only the base behaviour. The revised behaviour is in the specification, section "ECO revision".
 - `make eco-rtl` and `make eco-sources` both write the patched RTL copy.
 - Seven mutants survive at the two levels of the base design. Run bench-1 ("Bench, coverage and
   mutants, first landing") gives the reasons why none can change an output. In the revised design
