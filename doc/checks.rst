@@ -4,7 +4,7 @@ Own checks
 
 The ``signoff`` command covers most of the targets. Our own scripts cover the rest, and each one
 is run on a bad input as well, where it must fail. ``make own-checks`` runs them on the base
-design, and ``make own-checks-eco`` runs the SLVT share, mask register, scan flush, flat timing,
+design, and ``make own-checks-eco`` runs the SLVT share, mask register, spare, scan flush, flat timing,
 summed drop and four-state checks again on the revised design's netlists and RTL. Flat timing and
 the summed drops run at both grades for both revisions.
 
@@ -36,6 +36,16 @@ the summed drops run at both grades for both revisions.
    * - No unknown control output after reset (Icarus)
      - ``scripts/fourstate/run.sh``
      - ``scripts/fourstate/selftest.sh``
+   * - Spare cells kept where placement fixed them, tied and open; in the revised partition only
+       the spares that the ECO stage lists leave their tie (``make channel-spares``,
+       ``channel-eco-spares``, ``top-spares``)
+     - ``scripts/check_spares.tcl``
+     - ``make channel-spares-bad`` (``damage_spares.tcl``: a spare moved by a site, an input off
+       its tie)
+   * - Cells of the revised partition against the base: none added, removed, moved or resized,
+       fill included (in the ECO stage)
+     - ``flow/fpt_channel/eco_check.tcl``
+     - none of its own; sign-off's frozen check with ``base_layers`` judges the same
    * - Registers changed by the ECO, by function (Yosys)
      - ``flow/common/netlist_diff.py``
      - ``make eco-diff-bad`` (a fifth changed register, and two equal netlists)
