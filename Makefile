@@ -433,7 +433,7 @@ checks-channel: full-channel
 	  check-fourstate view-checks-bad
 
 checks-channel-eco: full-channel-eco
-	$(CHECKS) eco-diff-bad eco-wires-bad channel-eco-vt-final channel-eco-masks channel-eco-spares \
+	$(CHECKS) eco-diff-bad eco-wires-bad eco-cells-bad channel-eco-vt-final channel-eco-masks channel-eco-spares \
 	  channel-eco-scan-flush fourstate-eco
 
 checks-top: full-top
@@ -553,7 +553,7 @@ CHANNEL_ECO_RESULTS = $(BUILD)/results/asap7/fpt_channel/$(ECO_VARIANT)
 TOP_ECO_RESULTS = $(BUILD)/results/asap7/fpt_top/$(ECO_VARIANT)
 ECO_RTL_FILES = $(call design_files,fpt_channel-eco)
 
-.PHONY: eco eco-rtl channel-eco-synth channel-eco-diff eco-diff-bad channel-eco eco-wires-bad channel-eco-abstract \
+.PHONY: eco eco-rtl channel-eco-synth channel-eco-diff eco-diff-bad channel-eco eco-wires-bad eco-cells-bad channel-eco-abstract \
 	top-eco top-eco-abstract
 
 eco:
@@ -613,6 +613,20 @@ channel-eco: channel-eco-diff
 	  RUN_LOG_NAME_STEM=6_0_eco_check ECO_BASE=$(CHANNEL_RESULTS)
 	$(CHANNEL_ECO_BACKEND) NUM_CORES=$(ECO_THREADS) do-6_report do-gds
 
+# The ECO stage's cell comparison must stop on a copy of its routed database with one fill cell
+# moved by a site.
+eco-cells-bad:
+	mkdir -p $(BUILD)/damaged/eco_cells
+	DAMAGE_IN=$(CHANNEL_ECO_RESULTS)/6_0_eco.odb DAMAGE_OUT=$(BUILD)/damaged/eco_cells/6_0_eco.odb \
+	  $(OPENROAD_SCRIPT) scripts/damage_eco_cells.tcl > $(BUILD)/damaged/eco_cells.log
+	! $(CHANNEL_ECO_BACKEND) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(FLOW_DIR)/fpt_channel/eco_check.tcl \
+	  RUN_LOG_NAME_STEM=eco_cells_bad ECO_BASE=$(CHANNEL_RESULTS) ECO_ROUTED=$(BUILD)/damaged/eco_cells/6_0_eco.odb \
+	  ECO_OUT=$(BUILD)/damaged/eco_cells/6_1_fill.odb ECO_CHECK_REPORTS=$(BUILD)/damaged/eco_cells \
+	  >> $(BUILD)/damaged/eco_cells.log 2>&1
+	grep 'ECO: not a metal-only change' $(BUILD)/damaged/eco_cells.log
+	net=$$(sed -n 's/^damage_eco_cells: moved //p' $(BUILD)/damaged/eco_cells.log); \
+	  grep -qF "ECO: not a metal-only change: $$net changed" $(BUILD)/damaged/eco_cells.log
+
 # The wire comparison of the ECO stage, run on its own: the revised database must pass, and
 # copies with one clock wire moved by a pitch or one signal net's wire removed must fail on
 # exactly that net. The nets that the ECO may change are listed by the stage.
@@ -665,7 +679,7 @@ top-eco-abstract:
 # Our own checks on the revised design's netlists, as for the base design. The top's netlist and
 # database are the base ones, so only the checks that read the partition run again.
 OWN_CHECKS_ECO_OTHER := channel-eco-vt-final channel-eco-masks channel-eco-spares channel-eco-scan-flush top-eco-scan-flush \
-	fourstate-eco eco-wires-bad
+	fourstate-eco eco-wires-bad eco-cells-bad
 own-checks-eco: $(OWN_CHECKS_ECO_OTHER) flat-timing-eco flat-timing-1200-eco ir-sum-eco ir-sum-1200-eco
 
 channel-eco-vt-final:

@@ -45,7 +45,7 @@ the summed drops run at both grades for both revisions.
    * - Cells of the revised partition against the base: none added, removed, moved or resized,
        fill included (in the ECO stage)
      - ``flow/fpt_channel/eco_check.tcl``
-     - none of its own; sign-off's frozen check with ``base_layers`` judges the same
+     - ``make eco-cells-bad`` (``damage_eco_cells.tcl``: a fill cell moved by a site)
    * - Registers changed by the ECO, by function (Yosys)
      - ``flow/common/netlist_diff.py``
      - ``make eco-diff-bad`` (a fifth changed register, and two equal netlists)

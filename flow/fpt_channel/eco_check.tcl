@@ -1,7 +1,16 @@
 # Layout ECO, second session: nets next to the trunk routed again, then the result against the base
 
+# ECO_ROUTED, ECO_OUT and ECO_CHECK_REPORTS redirect the input, the output and the reports, so
+# that a damaged copy can be checked beside the real results.
+proc eco_setting {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+set routed [eco_setting ECO_ROUTED $::env(RESULTS_DIR)/6_0_eco.odb]
+set output [eco_setting ECO_OUT $::env(RESULTS_DIR)/6_1_fill.odb]
+set reports [eco_setting ECO_CHECK_REPORTS $::env(REPORTS_DIR)]
+
 source $::env(SCRIPTS_DIR)/load.tcl
-read_db $::env(RESULTS_DIR)/6_0_eco.odb
+read_db $routed
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_DIR)/common/wire_compare.tcl
 source $::env(FLOW_DIR)/fpt_channel/eco_route.tcl
@@ -19,7 +28,7 @@ set keepout [$block findNet eco_keepout]
 if {$keepout ne "NULL"} {
   set ruled_nets [eco_ruled_nets $block]
   global_route
-  eco_detailed_route $ruled_nets $::env(REPORTS_DIR)/6_0_eco_drc_2.rpt
+  eco_detailed_route $ruled_nets $reports/6_0_eco_drc_2.rpt
   odb::dbNet_destroy $keepout
 }
 
@@ -28,7 +37,7 @@ foreach fault $faults {
   puts "ECO: closer than the rule allows: $fault"
 }
 
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+check_antennas -report_file $reports/6_0_eco_antennas.log
 
 # Wires against the base
 # Only the nets of the new gates and of the moved pins may have new wires.
@@ -37,8 +46,8 @@ odb::read_db $base_db $::env(ECO_BASE)/6_final.odb
 set base_block [[$base_db getChip] getBlock]
 
 set forbidden [wire_compare [wire_signatures $base_block] [wire_signatures $block] $eco_net_names \
-  [wire_clock_nets $block] $::env(REPORTS_DIR)/6_0_eco_wires.rpt]
-set stream [open $::env(REPORTS_DIR)/6_0_eco_wires.rpt]
+  [wire_clock_nets $block] $reports/6_0_eco_wires.rpt]
+set stream [open $reports/6_0_eco_wires.rpt]
 puts -nonewline [read $stream]
 close $stream
 if {[llength $forbidden] > 0} {
@@ -75,5 +84,5 @@ if {[llength $changed_cells] > 0} {
   error "ECO: not a metal-only change: [join [lrange $changed_cells 0 19] {, }]"
 }
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_BASE)/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $output
+file copy -force $::env(ECO_BASE)/6_1_fill.sdc [file rootname $output].sdc
