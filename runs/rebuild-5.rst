@@ -156,9 +156,27 @@ At BC the hold constraints of the functional inputs lie 9 to 89 ps above release
 release-3's record). The rest follows the later clock arrival at the top's registers, whose balance
 target for clk_core rose from 503.5 to 563.7 ps at SS.
 
+Results of the revised design
+=============================
+
+The revised partition, made as in run eco-4 (four AND2x2 spares taken, the net beside the trunk
+routed again in the second session), gave SIGNOFF PASS at both grades with ``base_layers`` kept
+in its frozen check: setup +97.7 / +42.2 ps (1.125 / 1.2 GHz), hold +11.4 ps, 0 cells added,
+removed, moved or resized, 13 nets rerouted. Its own checks passed (SLVT share, mask registers,
+spares with the four taken ones listed, scan flush, four-state), and each bad input failed as it
+must, the new ``make eco-cells-bad`` among them (run from commit ``9fbbc0f`` after the graph).
+
+Flat timing
+===========
+
+Flat timing of the base design passes at both grades::
+
+   Grade     setup (SS func)   hold (FF func)   hold (FF shift)
+   1.125 GHz      +77.9            +11.5            +12.3
+   1.2 GHz        +22.4            +11.5            +12.3
+
 Not run or not checked
 ======================
 
-The revised design's sign-off runs and own checks were still running when this record was
-written. The top's own checks other than those named above and the scan flush ran in the graph
-and passed; flat timing at 1.2 GHz was still running.
+The revised top's sign-off pair and its flat timing were still running when this record was
+written; the README gives what they reached.

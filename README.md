@@ -34,7 +34,7 @@ channels 4 to 6 (45.1 ps against 44.4 and 41.7 ps) and one DRC marker. Both stan
 
 ## Targets and results
 
-Figures of the main line from run rebuild-5, base design. Setup is read at SS and hold at FF.
+Figures of the main line from run rebuild-5, base design unless a row says otherwise. Setup is read at SS and hold at FF.
 Timing figures through a register file rest on its typical-only view and are estimates.
 
 | Item | Target | 1.125 GHz | 1.2 GHz |
@@ -46,8 +46,8 @@ Timing figures through a register file rest on its typical-only view and are est
 | Top static drop, worst rail | 2.5% | 2.012% | 2.070% |
 | Top power (workload, TT, whole block) | recorded | 380.6 mW | 392.0 mW |
 | Summed drop of both levels (own check) | 3% per rail | pass | pass |
-| Flat timing, setup (SS func) / hold (own check) | no violation, hold at least +10 ps | +77.9 / +11.5 ps | not finished in run rebuild-5 |
-| Revised partition, cells added / moved / resized | metal only, at most 200 added or moved | 0 / 0 / 0, four AND2 spares taken, 13 nets rerouted (run eco-4) | (same layout) |
+| Flat timing, setup (SS func) / hold (own check) | no violation, hold at least +10 ps | +77.9 / +11.5 ps | +22.4 / +11.5 ps |
+| Revised partition sign-off, setup / hold | SIGNOFF PASS, metal only (`base_layers` frozen) | PASS, +97.7 / +11.4 ps, 0 cells added, moved, removed or resized, four AND2 spares taken, 13 nets rerouted | PASS, +42.2 / +11.4 ps |
 
 The same layout serves both grades.
 
