@@ -175,8 +175,17 @@ Flat timing of the base design passes at both grades::
    1.125 GHz      +77.9            +11.5            +12.3
    1.2 GHz        +22.4            +11.5            +12.3
 
+The revised design's flat timing passes too, with setup +77.9 / +22.4 ps and hold +11.4 ps at FF,
+and the summed drops of both revisions pass at both grades.
+
+The revised top's pair (07:57 to 08:35 at 7 cores a run, beside the revised design's own checks
+and flat timing) failed the same two items as the base top, port skew and the V1.S.2 marker, and
+passed every other check, frozen among them. All eight configurations' figures are in
+``runs/signoff.csv``.
+
 Not run or not checked
 ======================
 
-The revised top's sign-off pair and its flat timing were still running when this record was
-written; the README gives what they reached.
+No whole run of this design ran alone, so its duration against the target of about 3 h here is
+not measured. The whole graph of ``make signoff`` in one go, with the ECO stage's second session,
+has not run.

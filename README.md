@@ -28,7 +28,7 @@ the earlier releases are in [Releases](doc/releases.rst), and every run is liste
 top's views with the derates) is on the main line and **not signed off**. Run rebuild-5 built it
 from a clean checkout (commit `595bca7`, with the fixes of commits `5c31547`, `5ae8e1e` and
 `ac037d0` taken in before their steps) and recorded its figures. The partition passes sign-off at
-both grades. The top fails two items at both grades: the port skew of the sample registers of
+both grades and both revisions. The top fails two items at both grades and both revisions: the port skew of the sample registers of
 channels 4 to 6 (45.1 ps against 44.4 and 41.7 ps) and one DRC marker. Both stand in
 `signoff/pending`, and the release run has not been made.
 
