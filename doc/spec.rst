@@ -899,12 +899,18 @@ gates with more than 200 registers behind them, and two root buffers, one for it
 ungated registers and one for its other clock gates. The tree builder then builds
 only the local trees behind the root buffers and behind every clock gate. After the
 tree is built, our own step (``flow/fpt_top/clock_balance.tcl``) delays every group
-that arrives ahead of the latest partition by a chain of BUFx2 until its mean arrival
-at SS meets it. A group is a clock gate, a partition (its pin plus the midpoint of the
-min and max clock tree path of its view) or the ungated registers of one tap. A group
-that is later than the partitions, such as the settings register behind its single
-gate, stays late. hclk serves the east half of the spine and is balanced the same way
-to its latest group.
+that arrives ahead of a target by a chain of BUFx2, so that its mean arrival at SS meets it.
+A group is a clock gate, a partition (its pin plus the midpoint of the
+min and max clock tree path of its view) or the ungated registers of one tap. The target
+is the latest partition's arrival, raised to the latest group that arrives up to 70 ps
+after it (``CLOCK_BALANCE_REACH``): left under a later group, the registers that feed it
+need hold buffers for the whole difference, as the collector's last stages did. A group
+that is later still, such as the settings register behind its single gate, stays late.
+Each group gets the whole number of buffers nearest its deficit, in two passes, the second
+on the arrivals that the first gives. A group that holds a register on a port path gets
+that number rounded down, so that it never ends past the target: the port budgets count
+from the mean arrival of all registers, and those registers must lie within 5% of the
+period of it. hclk serves the east half of the spine and is balanced the same way.
 
 Before global routing (``flow/fpt_top/clock_leaves.tcl``), every register clock pin
 more than 40 um from its leaf buffer moves to a new BUFx8 at the centroid of those
@@ -912,9 +918,18 @@ pins, and a leaf buffer far from all of its registers moves to them, since the c
 slew limit of 60 ps at TT is lost on the wire alone. Hold is repaired after the tree
 and again on the global routes' parasitics.
 
-The scan chains at the top take the registers of one clock gate in a row, and the
-gates' groups in turn from east to west, so that a shift path rarely joins two
-branches of the tree.
+The scan chains at the top are stitched by location after global placement, and
+ordered again once the tree is built (``flow/fpt_top/scan_reorder.tcl``): the registers
+of one clock gate in a row, each gate's leaf buffers from east to west and each leaf's
+registers in columns, so that a shift path rarely joins two branches of the tree.
+
+The clock gate ICGx8DC carries V1 cuts in its own pins. The technology LEF gives the
+router only 18 nm between cuts, while the kit's rules want 23 to 30 nm corner to corner
+(V1.S.2 to V1.S.4). For the top's detailed routing, and the hold stage's, each V1 shape of
+the gates gets a V1 obstruction 30 nm larger on each side, so that the router reaches their
+pins on M2 (``flow/fpt_top/v1_keepout.tcl``). The hold stage removes the obstructions before
+it writes its database. The partition's routed layout holds no router cut closer than 23 nm
+corner to corner to another cut (run top-6), so it has none.
 
 Budgets
 -------

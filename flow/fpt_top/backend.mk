@@ -46,6 +46,13 @@ export CAP_MARGIN = 20
 # After global routing, wires over this length (um) are split as well (grt_pre.tcl).
 export GRT_MAX_WIRE_LENGTH = 100
 
+# Detailed routing
+# The clock gates' own V1 cuts get a keep-out on V1 for the routing (drt_pre.tcl), which the
+# hold stage removes after its own routing: the technology LEF gives the router only the 18 nm
+# spacing between cuts, and the deck's corner rule (V1.S.2) wants 23 nm.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fpt_top/drt_pre.tcl
+export V1_KEEPOUT_MASTERS = ICGx8DC_ASAP7_75t_L
+
 # Final report
 # The stock resistance table stops at M7, and the drop analysis stops on the M8 and M9 mesh
 # without one.

@@ -6,6 +6,14 @@
 # group meets the partitions. A group is a clock gate, a partition, or the ungated
 # registers of one spine tap, delayed at their root buffer. A partition's own insertion
 # delay is read from its timing view, midway between its min and max clock tree path.
+#
+# A group that holds a register on a port path is never delayed past the target: its count
+# of buffers rounds down, where the others round to the nearest. The port budgets count from
+# the mean arrival of all registers, and the specification holds the registers on port paths
+# within 5% of the period of that mean (44.4 ps at 1.125 GHz, 41.7 ps at 1.2 GHz). Rounded
+# to the nearest, spine taps 8 and 11 got one buffer each for deficits of 10.7 and 12.3 ps,
+# ended 8 to 10 ps past the target, and routing added up to 25 ps more on one trunk branch:
+# the sample registers of channel 4 read 45.1 ps from the mean at SS (run rebuild-5).
 
 # Clock gate or partition behind a register clock pin, or the clock port
 proc ::balance_group {iterm} {
@@ -54,15 +62,47 @@ proc ::balance_root {paths} {
   return $root
 }
 
+# Registers on port paths: those whose data input an input port reaches, and those that
+# launch a path to an output port. Scan and test inputs reach the scan flops' SI and SE pins
+# and clock gates' SE pins only, which are left out; a partition is no register.
+proc ::balance_port_registers {} {
+  set registers [dict create]
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![[$inst getMaster] isBlock] && [get_property $pin lib_pin_name] eq "D"} {
+      dict set registers [$inst getName] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![[$inst getMaster] isBlock]} {
+      dict set registers [$inst getName] 1
+    }
+  }
+  return $registers
+}
+
 # {clock {group {latency pins}}} at the slow corner, in ps
+# ::balance_port_groups lists the groups that hold a register on a port path.
 proc ::balance_latencies {corner} {
   set groups [dict create]
+  set port_registers [::balance_port_registers]
+  set ::balance_port_groups [dict create]
   dict for {clock pins} [::clock_arrival::latencies] {
     set ::balance_paths {}
     dict for {pin corners} $pins {
       set iterm [sta::sta_to_db_pin $pin]
       set group [::balance_group $iterm]
       dict lappend groups $clock $group [expr {[dict get $corners $corner] * 1e12}]
+      if {[dict exists $port_registers [[$iterm getInst] getName]]} {
+        dict set ::balance_port_groups $clock $group 1
+      }
     }
     set ::balance_roots($clock) [::balance_root $::balance_paths]
   }
@@ -175,8 +215,14 @@ proc ::clock_balance {buffer_cell stage_ps reach_ps liberty} {
       puts [format "Clock balance: pass %d, %s registers to %.1f ps" $pass $clock $target]
 
       dict for {group arrival} $arrivals {
-        set count [expr {int(($target - $arrival) / $stage_ps + 0.5)}]
-        puts [format "Clock balance: pass %d, %s at %.1f ps, %d buffers" $pass $group $arrival $count]
+        if {[dict exists $::balance_port_groups $clock $group]} {
+          set count [expr {int(floor(($target - $arrival) / $stage_ps))}]
+          set kind ", port registers"
+        } else {
+          set count [expr {int(($target - $arrival) / $stage_ps + 0.5)}]
+          set kind ""
+        }
+        puts [format "Clock balance: pass %d, %s at %.1f ps, %d buffers%s" $pass $group $arrival $count $kind]
         if {$count <= 0} {
           continue
         }

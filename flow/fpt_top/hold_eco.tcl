@@ -222,6 +222,10 @@ puts "hold_eco: [llength $faults] new wire shapes stand closer to a ruled clock 
 
 check_antennas -report_file $reports/5_4_hold_antennas.log
 
+# The V1 keep-out of the detailed routing (drt_pre.tcl) has served both routings.
+source $::env(FLOW_DIR)/fpt_top/v1_keepout.tcl
+::v1_keepout_remove
+
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
 check_placement
