@@ -519,3 +519,13 @@ figures only show where hold buffers will go.
      - one V1.S.2 marker at the top
      - 3,804 (partition), 5,624 (top)
      - `Release 1.2's layouts built and recorded <rebuild-5.rst>`_
+   * - top-6
+     - fpt_top, both grades and revisions
+     - the top built again from the tree on rebuild-5's placement with the port groups' balance rounded down and a V1 keep-out around the clock gates' cuts; port skew 23.7 ps (45.1 before), no DRC marker; 4,071 hold buffers
+     - +34.6 / +90.1 at sign-off
+     - 0
+     - +13.1 at FF
+     - 0
+     - 0 router violations, no drc marker
+     - 5,596
+     - `The top's port skew and its V1 marker fixed at their causes <top-6.rst>`_

@@ -25,16 +25,17 @@ the earlier releases are in [Releases](doc/releases.rst), and every run is liste
 [Runs](runs/index.rst).
 
 **Release 1.2** (spare cells, the metal-only revision, the top's hold repair at its causes and the
-top's views with the derates) is on the main line and **not signed off**. Run rebuild-5 built it
-from a clean checkout (commit `595bca7`, with the fixes of commits `5c31547`, `5ae8e1e` and
-`ac037d0` taken in before their steps) and recorded its figures. The partition passes sign-off at
-both grades and both revisions. The top fails two items at both grades and both revisions: the port skew of the sample registers of
-channels 4 to 6 (45.1 ps against 44.4 and 41.7 ps) and one DRC marker. Both stand in
-`signoff/pending`, and the release run has not been made.
+top's views with the derates) is on the main line and **not signed off**: its release run has not
+been made. Run rebuild-5 built it from a clean checkout (commit `595bca7`, with the fixes of
+commits `5c31547`, `5ae8e1e` and `ac037d0` taken in before their steps) and recorded its figures.
+The partition passed sign-off there at both grades and both revisions, and the top failed its port
+skew and one DRC marker. Run top-6 fixed both at their causes (commit `2f2e7ac`) and built the top
+again from the tree on rebuild-5's placement. Its base top fails no check at either grade, and
+`signoff/pending` is empty.
 
 ## Targets and results
 
-Figures of the main line from run rebuild-5, base design unless a row says otherwise. Setup is read at SS and hold at FF.
+Figures of the main line from run rebuild-5 (partition, flat timing, summed drop) and run top-6 (top), base design unless a row says otherwise. Setup is read at SS and hold at FF.
 Timing figures through a register file rest on its typical-only view and are estimates.
 
 | Item | Target | 1.125 GHz | 1.2 GHz |
@@ -42,11 +43,11 @@ Timing figures through a register file rest on its typical-only view and are est
 | Partition sign-off, setup / hold | SIGNOFF PASS | PASS, +97.8 / +11.5 ps | PASS, +42.3 / +11.5 ps |
 | Partition static drop, worst rail | 0.5% | 0.266% | 0.283% |
 | Partition power (workload, TT) | recorded | 45.6 mW | 47.0 mW |
-| Top sign-off, setup / hold | SIGNOFF PASS, hold at least +10 ps | FAIL (port skew 45.1 ps against 44.4, one DRC marker), +77.9 / +12.8 ps | FAIL (port skew 45.1 ps against 41.7, one DRC marker), +22.4 / +12.8 ps |
+| Top sign-off, setup / hold | SIGNOFF PASS, hold at least +10 ps | every check passes (run top-6, not a release run), +90.1 / +13.1 ps, port skew 23.7 ps | every check passes (run top-6), +34.6 / +13.1 ps, port skew 23.7 ps |
 | Top static drop, worst rail | 2.5% | 2.012% | 2.070% |
-| Top power (workload, TT, whole block) | recorded | 380.6 mW | 392.0 mW |
+| Top power (workload, TT, whole block) | recorded | 380.5 mW | 392.0 mW |
 | Summed drop of both levels (own check) | 3% per rail | pass | pass |
-| Flat timing, setup (SS func) / hold (own check) | no violation, hold at least +10 ps | +77.9 / +11.5 ps | +22.4 / +11.5 ps |
+| Flat timing, setup (SS func) / hold (own check) | no violation, hold at least +10 ps | +77.9 / +11.5 ps (rebuild-5's layout) | +22.4 / +11.5 ps (rebuild-5's layout) |
 | Revised partition sign-off, setup / hold | SIGNOFF PASS, metal only (`base_layers` frozen) | PASS, +97.7 / +11.4 ps, 0 cells added, moved, removed or resized, four AND2 spares taken, 13 nets rerouted | PASS, +42.2 / +11.4 ps |
 
 The same layout serves both grades.
@@ -54,8 +55,8 @@ The same layout serves both grades.
 | Item | Target | Measured |
 |---|---|---|
 | SLVT share | at most 28% | partition 13.3%, top 9.5% |
-| Cells placed and routed | recorded | partition 28,115, of them 408 spares and 48 tie cells; top 31,358, of them 184 spares and 23 tie cells |
-| Hold buffers of the top | at most 5,000, hold at least +10 ps at FF | 4,310 (15,165 in release 1.1), hold +12.8 ps |
+| Cells placed and routed | recorded | partition 28,115, of them 408 spares and 48 tie cells; top 31,109 (run top-6), of them 184 spares and 23 tie cells |
+| Hold buffers of the top | at most 5,000, hold at least +10 ps at FF | 4,071 (15,165 in release 1.1), hold +13.1 ps (run top-6) |
 | Whole `make signoff` | at most about 3 h here | not measured: run rebuild-5 shared the machine and its revised design's steps were rerun by hand |
 
 ## Test
@@ -88,11 +89,9 @@ Verilog, KLayout, and Python 3.11 with pytest, numpy and docutils.
 
 ## Open items
 
-- The top fails sign-off's port skew at both grades (run rebuild-5). The raised clock balance
-  target, which cut the hold buffers, put spine taps 8 and 11 a whole balance buffer past it, and
-  one trunk branch routed about 12 ps slower than its twin. Rounding the port registers' groups
-  down in the balance is the planned fix, not yet run.
-- One DRC marker (V1.S.2) among the collector's stage 2 clock gates at the top, not yet traced.
+- The top's port registers now lie 23.7 ps from the mean arrival at worst (run top-6), on the
+  early side. No routing rule holds the spine's trunk nets, and in run rebuild-5 one trunk branch
+  routed 25 ps slower than estimated, which would take up most of the late side's 33 ps of margin.
 - Release 1.2 has no release run yet. The tops' sign-off runs take 7 cores each with the flat
   timing held 10 minutes behind each pair (`SIGNOFF_TOP_CORES`, `FLAT_HOLD_S`), and the top has
   a quarter of release 1.1's hold buffers, but no whole run has timed the result alone.
