@@ -143,10 +143,24 @@ output and fails on its bad input.
 Revised top
 ===========
 
-REVISED
+The revised top is the same layout with the revised partition's GDS streamed in (``make
+top-eco``), beside rebuild-5's revised partition. Both configurations gave SIGNOFF PASS with
+``signoff/pending`` empty, without ``--release``: ``fpt_top -D rev=-eco`` with setup +90.1 ps and
+``fpt_top_1200 -D rev=-eco`` with setup +34.6 ps, hold +13.1 ps at FF, 31 checks passed each.
+
+Flat timing
+===========
+
+``make flat-timing`` on this top and rebuild-5's base partition: FLAT TIMING PASS at 1.125 GHz, with
+setup +67.9 ps (SS, functional) and hold +11.5 ps (FF, functional; +12.3 ps in shift mode).
+At 1.2 GHz: FLAT TIMING PASS, setup +12.4 ps (SS, functional) and hold +11.5 ps. Rebuild-5's
+layout had +22.4 ps there. The worst path runs from ``m_axis_tready`` to the clock gating check of
+the output slice's main gate. That gate's group holds port registers, so the balance now rounds it
+down: it arrives about 16 ps earlier against the mean than in rebuild-5 (-13.8 against +2.4 ps
+after the tree), and the gating check's capture edge with it. The path still meets its budget.
 
 Not run
 =======
 
-The flat timing and summed drops of this layout, the partition's runs (unchanged from
-rebuild-5) and a whole ``make signoff``. The release run is still to be made.
+The summed drops and the revised design's flat timing on this layout, sign-off of the partitions
+(unchanged from rebuild-5) and a whole ``make signoff``. The release run is still to be made.

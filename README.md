@@ -30,8 +30,9 @@ been made. Run rebuild-5 built it from a clean checkout (commit `595bca7`, with 
 commits `5c31547`, `5ae8e1e` and `ac037d0` taken in before their steps) and recorded its figures.
 The partition passed sign-off there at both grades and both revisions, and the top failed its port
 skew and one DRC marker. Run top-6 fixed both at their causes (commit `2f2e7ac`) and built the top
-again from the tree on rebuild-5's placement. Its base top fails no check at either grade, and
-`signoff/pending` is empty.
+again from the tree on rebuild-5's placement. Its base top fails no check at either grade, its
+revised top gives SIGNOFF PASS at both grades (not at the release bars), and `signoff/pending` is
+empty.
 
 ## Targets and results
 
@@ -47,7 +48,7 @@ Timing figures through a register file rest on its typical-only view and are est
 | Top static drop, worst rail | 2.5% | 2.012% | 2.070% |
 | Top power (workload, TT, whole block) | recorded | 380.5 mW | 392.0 mW |
 | Summed drop of both levels (own check) | 3% per rail | pass | pass |
-| Flat timing, setup (SS func) / hold (own check) | no violation, hold at least +10 ps | +77.9 / +11.5 ps (rebuild-5's layout) | +22.4 / +11.5 ps (rebuild-5's layout) |
+| Flat timing, setup (SS func) / hold (own check) | no violation, hold at least +10 ps | +67.9 / +11.5 ps (run top-6) | +12.4 / +11.5 ps (run top-6) |
 | Revised partition sign-off, setup / hold | SIGNOFF PASS, metal only (`base_layers` frozen) | PASS, +97.7 / +11.4 ps, 0 cells added, moved, removed or resized, four AND2 spares taken, 13 nets rerouted | PASS, +42.2 / +11.4 ps |
 
 The same layout serves both grades.
@@ -92,11 +93,14 @@ Verilog, KLayout, and Python 3.11 with pytest, numpy and docutils.
 - The top's port registers now lie 23.7 ps from the mean arrival at worst (run top-6), on the
   early side. No routing rule holds the spine's trunk nets, and in run rebuild-5 one trunk branch
   routed 25 ps slower than estimated, which would take up most of the late side's 33 ps of margin.
+- Flat timing at 1.2 GHz passes with +12.4 ps of setup (run top-6; +22.4 ps in rebuild-5), from
+  `m_axis_tready` to the output slice's clock gate, which the rounded-down balance now clocks
+  about 16 ps earlier.
 - Release 1.2 has no release run yet. The tops' sign-off runs take 7 cores each with the flat
   timing held 10 minutes behind each pair (`SIGNOFF_TOP_CORES`, `FLAT_HOLD_S`), and the top has
   a quarter of release 1.1's hold buffers, but no whole run has timed the result alone.
 - The top's hold stage (`flow/fpt_top/hold_eco.tcl`) leaves new wire shapes at the default
-  spacing from a ruled clock net and lists them: 391 in run rebuild-5, against six before. Its
+  spacing from a ruled clock net and lists them: 73 in run top-6, 391 in run rebuild-5. Its
   setup repair has never taken the branch that removes buffers off the clock network.
 - Release 1.1's views of `fpt_top` lack the on-chip variation derates in their input checks, 18.4
   to 22.8 ps short on the functional inputs' hold at BC (integration notes). The main line's views
