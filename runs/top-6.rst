@@ -159,8 +159,15 @@ the output slice's main gate. That gate's group holds port registers, so the bal
 down: it arrives about 16 ps earlier against the mean than in rebuild-5 (-13.8 against +2.4 ps
 after the tree), and the gating check's capture edge with it. The path still meets its budget.
 
+Summed drop
+===========
+
+``scripts/ir_sum/ir_sum.tcl`` on rebuild-5's partition report and this run's top report (run by hand,
+since the sign-off folders of this run are not ``build/signoff``): PASS at both grades, worst VDD
+2.278% at 1.125 GHz and 2.353% at 1.2 GHz against 3%.
+
 Not run
 =======
 
-The summed drops and the revised design's flat timing on this layout, sign-off of the partitions
+The revised design's flat timing and summed drops on this layout, sign-off of the partitions
 (unchanged from rebuild-5) and a whole ``make signoff``. The release run is still to be made.
