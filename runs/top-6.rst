@@ -162,7 +162,7 @@ after the tree), and the gating check's capture edge with it. The path still mee
 Summed drop
 ===========
 
-``scripts/ir_sum/ir_sum.tcl`` on rebuild-5's partition report and this run's top report (run by hand,
+``scripts/ir_sum/ir_sum.tcl`` on rebuild-5's partition report and this run's top report (run on its own,
 since the sign-off folders of this run are not ``build/signoff``): PASS at both grades, worst VDD
 2.278% at 1.125 GHz and 2.353% at 1.2 GHz against 3%.
 
