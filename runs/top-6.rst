@@ -1,6 +1,6 @@
-===================================================================
+=======================================================================
 The top's port skew and its V1 marker fixed at their causes (run top-6)
-===================================================================
+=======================================================================
 
 Run rebuild-5 left the top failing two sign-off items at both grades and both revisions: the port
 skew of the sample registers of channels 4 to 6 (45.1 ps against 44.4 and 41.7 ps) and one V1.S.2
