@@ -196,9 +196,12 @@ proc ::scan_reorder {} {
     $tail connect $source
   }
 
-  # Buffers that only drove a chain link
+  # Buffers that only drove a chain link. They are sorted by name: sorted as object handles,
+  # whose text follows the memory address, the order of the removals changed from run to run,
+  # and with it the database's object numbers and the routed top's wires.
   set removed 0
-  set buffers [lsort -unique $::scan_link_buffers]
+  set buffers [lmap name [lsort -unique [lmap buffer $::scan_link_buffers {$buffer getName}]] \
+    {$block findInst $name}]
   set changed 1
   while {$changed} {
     set changed 0
