@@ -40,8 +40,49 @@ has run 10 minutes (``FLAT_HOLD_S``), past its peak of memory (run speed-2).
 check finds no locked copy to compare and reports N/A.
 
 Release 1.0, with four configurations, took 2 h 46 min (run release-1). Release 1.1, with eight,
-took 3 h 33 min (run release-3). Where that time goes is in the stage times of the record
-"Release 1.1: both revisions at both grades signed off in one run".
+took 3 h 33 min (run release-3), and release 1.2 took 3 h 22 min (run release-4). Where that time
+goes is in the stage times of the records "Release 1.1: both revisions at both grades signed off
+in one run" and "Release 1.2: both revisions at both grades signed off in one run".
+
+Release 1.2
+===========
+
+Release 1.2 is commit ``05d4a92``, and its release run is run release-4. Run release-4 gave
+SIGNOFF PASS at the release bars on all eight configurations, and every own check passed and
+failed on its bad input. The README holds its targets table for each grade and revision. The
+figures of each configuration, the stage times and the comparison of the top's views with
+release 1.1's are in the record "Release 1.2: both revisions at both grades signed off in one
+run". The release changes the following against release 1.1:
+
+- Both levels carry spare cells: in the partition 384 spare gates, 24 spare flops and 48 tie
+  cells, at the top 184 spare gates and 23 tie cells. They are placed and fixed right after global
+  placement, before the tree (specification, section "Spare cells"; run spares-1).
+- The revised design is a metal-only change. ``make eco`` wires four AND2 spares of the routed
+  base partition to the background mask registers, and adds, moves, removes and resizes no cell.
+  The revised configurations' ``[frozen]`` table keeps ``base_layers`` (runs eco-4 and
+  rebuild-5).
+- The top's hold repair was fixed at its causes: scan chains in clock leaf order, the clock
+  arrival at the port registers, and the flow's hold margin. The top went from 15,165 hold
+  buffers to 4,079 (runs hold-1, rebuild-5 and release-4).
+- The port registers' balance groups round their buffer count down, and a V1 keep-out around
+  the clock gates' own cuts holds the router off them (run top-6).
+- The top's views carry the on-chip variation derates in their input checks (commit
+  ``0e80821``).
+
+Release 1.2 missed its own target of about 3 h for a whole run by 22 minutes. It took 3 h 22 min
+here, which scales to about 5 h 19 min on a machine 1.58 times slower.
+
+After the release
+-----------------
+
+Run release-4's routed top is not the same as run top-6's, although both come from the same
+flow and the same placement. The top's tree stage removed the scan link buffers in the order of
+their object handles. That order follows memory addresses, so the database's object numbers,
+and with them detailed routing's tracks, changed from one build to the next. The main line now
+removes the buffers in name order (``flow/fpt_top/scan_reorder.tcl``). Two builds of the top
+from run release-4's placement, through the tree, global routing and two passes of detailed
+routing, then wrote byte-identical routed databases (run repeat-1). This change has had no
+release run, and a build of the main line gives another layout than release 1.2's.
 
 Release 1.1
 ===========

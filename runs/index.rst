@@ -529,3 +529,23 @@ figures only show where hold buffers will go.
      - 0 router violations, no drc marker
      - 5,596
      - `The top's port skew and its V1 marker fixed at their causes <top-6.rst>`_
+   * - release-4
+     - all eight configurations
+     - whole make signoff from commit 05d4a92, 3 h 22 min; all eight configurations SIGNOFF PASS at the release bars, every own check passed; 4,079 hold buffers at the top
+     - +42.3 / +97.8 (partition), +32.1 / +87.6 (top) at sign-off
+     - 0
+     - +11.5 (partition), +13.2 (top) at FF
+     - 0
+     - 0 router violations, deck passed (eight runs)
+     - 3,804 (partition), 5,597 (top)
+     - `Release 1.2: both revisions at both grades signed off in one run <release-4.rst>`_
+   * - repeat-1
+     - fpt_top
+     - the tree stage's scan reorder removes its link buffers in name order; two builds from run release-4's placement through the tree, global routing and two passes of detailed routing gave byte-identical routed databases
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - two passes only
+     - not read
+     - `The top's layout made repeatable <repeat-1.rst>`_
