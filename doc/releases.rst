@@ -82,8 +82,8 @@ and with them detailed routing's tracks, changed from one build to the next. The
 removes the buffers in name order (``flow/fpt_top/scan_reorder.tcl``). Two builds of the top
 from run release-4's placement, through the tree, global routing and two passes of detailed
 routing, then wrote byte-identical routed databases (run repeat-1). A third build, carried to
-GDS, repeated them, and its base top gave SIGNOFF PASS at the release bars at both grades (run
-top-7). This change has had no whole release run, and a build of the main line gives another
+GDS, repeated them, and its base and revised tops gave SIGNOFF PASS at the release bars at both
+grades (run top-7). This change has had no whole release run, and a build of the main line gives another
 layout than release 1.2's.
 
 Release 1.1

@@ -550,8 +550,8 @@ figures only show where hold buffers will go.
      - not read
      - `The top's layout made repeatable <repeat-1.rst>`_
    * - top-7
-     - fpt_top, both grades
-     - the main line's top after release 1.2, with the scan reorder in name order, built from the tree on release-4's placement; the tree stage and the router's first passes repeat run repeat-1 exactly; 4,076 hold buffers; base top SIGNOFF PASS at the release bars at both grades
+     - fpt_top, both grades and revisions
+     - the main line's top after release 1.2, with the scan reorder in name order, built from the tree on release-4's placement; the tree stage and the router's first passes repeat run repeat-1 exactly; 4,076 hold buffers; base and revised tops SIGNOFF PASS at the release bars at both grades
      - +31.8 / +87.3 at sign-off
      - 0
      - +12.6 at FF

@@ -66,8 +66,13 @@ Sign-off
      - 0
      - 0
 
-The revised top's pair ran after this one; its result is given below if it ended before this
-record was written.
+The revised top (this layout with run rebuild-5's revised partition streamed in, as in run
+top-6) then ran at both grades, 7 cores each, side by side (22:22 to 23:01). Both gave SIGNOFF PASS
+at the release bars with ``not_run`` empty, with the same figures as the base top and 0 cells
+added, moved, removed or resized::
+
+   SIGNOFF PASS fpt_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS fpt_top_1200-eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 Not run
 =======

@@ -30,7 +30,8 @@ in the order of their object handles, which changed from run to run and made the
 differ between two builds of the same commit. Two builds with the change gave byte-identical
 routed databases (run repeat-1, through two passes of detailed routing). A third build of the
 main line's top (run top-7, from the tree on release 1.2's placement) repeated them and gave
-SIGNOFF PASS at the release bars at both grades (setup +87.3 / +31.8 ps, hold +12.6 ps). This
+SIGNOFF PASS at the release bars at both grades and both revisions (setup +87.3 / +31.8 ps, hold
++12.6 ps). This
 change has had no whole release run, so a build of the main line gives a layout that is not the
 one of release 1.2.
 
@@ -99,7 +100,7 @@ Verilog, KLayout, and Python 3.11 with pytest, numpy and docutils.
 - Two builds of one commit gave different routed tops (runs top-6 and release-4), because the
   tree stage removed the scan link buffers in the order of their object handles. The fix on the
   main line after the release made the top repeat through detailed routing (runs repeat-1 and
-  top-7), and the base top built with it passes sign-off at both grades (run top-7), but it has
+  top-7), and the top built with it passes sign-off at both grades and revisions (run top-7), but it has
   had no whole release run, and its flat timing and own checks were not run.
 - The top's port registers lie 23.2 ps from the mean arrival at worst (run release-4). No routing
   rule holds the spine's trunk nets, and in run rebuild-5 one trunk branch routed 25 ps slower
