@@ -2,7 +2,8 @@
 // Accesses complete without wait states, and unmapped or non-word accesses get the two-cycle ERROR
 // response. The first hclk edge after hresetn rises still looks like reset to every synchronized flop,
 // so the address phase lands in registers without reset and a write wins over the synchronous reset.
-// An access presented in the cycle in which hresetn rises is then served in its only data cycle.
+// An access presented in the cycle in which hresetn rises is then served like any other: a legal one
+// in its only data cycle, an illegal one with the two-cycle ERROR.
 module ahb_regfile #(
   parameter int          CHANNELS = 8,
   parameter logic [31:0] IDENTITY = 32'h4650_5401,
@@ -68,6 +69,7 @@ module ahb_regfile #(
   logic       access_write;
   logic [9:0] access_index;
   logic       access_word;
+  logic       access_in_reset;
 
   always_ff @(posedge hclk) begin
     if (hready) begin
@@ -76,6 +78,12 @@ module ahb_regfile #(
       access_index <= haddr[11:2];
       access_word <= hsize == 3'b010 && haddr[1:0] == 2'b00;
     end
+  end
+
+  // An address phase taken while the synchronized reset is still low. The master drives IDLE
+  // while hresetn is low, so this marks the access at the first hclk edge after hresetn rises.
+  always_ff @(posedge hclk) begin
+    access_in_reset <= ~reset_n & hready & hsel & htrans[1];
   end
 
   // Decode
@@ -92,22 +100,24 @@ module ahb_regfile #(
   assign field = access_index[1:0];
 
   // Data phase
+  logic respond;
   logic error_second;
   logic error_first;
   logic write_enable;
 
-  // No ERROR while in reset, so that hreadyout is high there whatever the address registers hold
-  assign error_first = reset_n & access_valid & ~access_ok & ~error_second;
+  // The response follows the access out of reset and after the address phase at the first edge
+  // after hresetn. The synchronized reset falls at once with hresetn, so hreadyout is high and
+  // hresp low there whatever the address registers hold.
+  assign respond = reset_n | access_in_reset;
+  assign error_first = respond & access_valid & ~access_ok & ~error_second;
   assign write_enable = access_valid & access_ok & access_write;
   assign hreadyout = ~error_first;
-  assign hresp = reset_n & access_valid & ~access_ok;
+  assign hresp = respond & access_valid & ~access_ok;
 
+  // No reset: the second cycle of an ERROR from the first edge after hresetn comes at an edge
+  // that still sees the synchronized reset. error_first is low in reset, which clears it.
   always_ff @(posedge hclk) begin
-    if (!reset_n) begin
-      error_second <= 1'b0;
-    end else begin
-      error_second <= error_first;
-    end
+    error_second <= error_first;
   end
 
   // Settings registers, a write wins over the reset

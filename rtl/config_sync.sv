@@ -80,8 +80,9 @@ module config_sync #(
   logic                      load_hold;
   logic [SETTINGS_WIDTH-1:0] settings_hold;
 
+  // Pending shows from the same hclk edge as core_in_reset, ahead of the dirty flop that keeps it
   assign load_hold = send_state == SEND_IDLE & dirty & core_out_of_reset & ~settings_acknowledge_host;
-  assign transfer_pending = dirty | send_state != SEND_IDLE;
+  assign transfer_pending = dirty | send_state != SEND_IDLE | core_in_reset;
 
   always_ff @(posedge hclk) begin
     if (!host_reset_n) begin
@@ -188,8 +189,10 @@ module config_sync #(
 
   // Status receiver on hclk. The snapshot has no reset, so reads of it are held at zero by
   // snapshot_valid until one has arrived since hresetn and since clk_core left reset.
+  // snapshot_valid drops from the same hclk edge as core_in_reset.
   logic capture_status;
   logic snapshot_clk;
+  logic snapshot_arrived;
 
   assign capture_status = status_request & status_acknowledge_host;
 
@@ -203,11 +206,13 @@ module config_sync #(
 
   always_ff @(posedge hclk) begin
     if (!host_reset_n || core_in_reset) begin
-      snapshot_valid <= 1'b0;
+      snapshot_arrived <= 1'b0;
     end else if (capture_status) begin
-      snapshot_valid <= 1'b1;
+      snapshot_arrived <= 1'b1;
     end
   end
+
+  assign snapshot_valid = snapshot_arrived & core_out_of_reset;
 
   clock_gate u_snapshot_gate (
     .clk        (hclk),

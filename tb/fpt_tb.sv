@@ -766,6 +766,13 @@ module fpt_tb;
         fail($sformatf("AHB read of %03h: got %08h, expected %08h under mask %08h",
                        word[11:0], access_rdata[i], access_data[i][31:0], mask));
       end
+
+      // STATUS with clk_core in reset also shows pending and no snapshot field
+      if (!word[15] && word[11:0] == REG_STATUS && word[14:12] == 3'd2 && word[29:28] != 2'd2 && !access_error[i]
+          && access_rdata[i][1] && (!access_rdata[i][0] || (access_rdata[i] & 32'h0000_FF0C) != 0)) begin
+        fail($sformatf("STATUS %08h shows clk_core in reset without pending, or with a snapshot field",
+                       access_rdata[i]));
+      end
     end
   endtask
 

@@ -416,13 +416,19 @@ class Case:
         if first is not None:
             offset = first["offset"]
             write = first.get("write", False)
+            size = first.get("size", 2)
             value = first.get("value", 0)
-            if write:
+            legal = size == 2 and self.model.read_register(offset)[1] == "okay"
+            if not legal:
+                value = 0
+            elif write:
                 self.model.write_register(offset, value)
             else:
                 value = self.model.read_register(offset)[0]
-            access = offset | (2 << 12) | (int(write) << 15) | (1 << 17) | (int(not write) << 18)
-            self.emit(access, f"first access: {'write' if write else 'read'} {offset:03x}")
+            access = offset | (size << 12) | (int(write) << 15) | (int(not legal) << 16) | (1 << 17)
+            access |= int(legal and not write) << 18
+            self.emit(access, f"first access: {'write' if write else 'read'} {offset:03x}"
+                              f"{'' if size == 2 else f' size {size}'}{'' if legal else ' error'}")
             self.emit((MASK32 << 32) | value)
 
     def hold_core_reset(self, asserted, garbage=False):
@@ -947,6 +953,13 @@ def reset_traffic(case):
     case.drain()
     case.counters()
 
+    case.note("hresetn alone, an illegal access in the first hclk cycle after it")
+    case.reset(ahb=True, first={"offset": 0x01C})
+    case.settle(disabled=True)
+    case.reset(ahb=True, first={"offset": CONTROL, "write": True, "size": 0, "value": 1})
+    case.settle(disabled=True)
+    case.read(CONTROL)
+
 
 def reset_minimum(case):
     r = case.random
@@ -1033,8 +1046,9 @@ def reset_hold(case):
     case.drain()
     case.counters()
 
-    case.note("AHB writes and reads while rst_core_n is held low")
+    case.note("AHB writes and reads while rst_core_n is held low, STATUS in every cycle as it falls")
     case.hold_core_reset(True)
+    case.sequence([{"offset": STATUS, "mask": 0} for _ in range(12)])
     case.delay(8, hclk=True)
     case.read(STATUS, expect=0x2, mask=0x2)
     configs = random_configs(case, shifts=range(0, 16), scales=range(0, 256))
