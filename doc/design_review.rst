@@ -144,9 +144,12 @@ are runs of the top-level testbench, named as in its case generator.
        because ``hreadyout`` must be high in reset and the first edge after the release still looks
        like reset behind a two-flop synchronizer.
      - The hclk side leaves reset straight from its synchronizer, the address phase is held in
-       flops without reset, and a write takes priority over the synchronous reset, so the access is
-       served in its one data cycle without a wait state.
-     - bench runs reset_minimum and reset_traffic (an access in the first cycle after each reset)
+       flops without reset, and a write takes priority over the synchronous reset. An address phase
+       taken while the synchronous reset is still low enables the response, so a legal access is
+       served in its one data cycle without a wait state and an illegal one gets the two-cycle
+       ERROR.
+     - bench runs reset_minimum and reset_traffic (an access in the first cycle after each reset,
+       legal and illegal)
    * - DR-20
      - serious
      - The all-ones write mask registers are constant, so synthesis would remove them, and the ECO

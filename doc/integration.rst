@@ -52,9 +52,9 @@ so a target that stays in place is not learned into the clutter. LOAD and LEARN
 dumps are unmasked in both. The register map, the reports' format and every
 port are the same, and only the report values that follow a detection differ.
 
-The revised design is a layout ECO on the routed base partition. It adds one
-2-input gate in front of each of the four background mask registers and moves
-nothing else, so the partition's pins, pin order, outline, clock tree and macros
+The revised design is a layout ECO on the routed base partition. It wires a
+spare 2-input gate in front of each of the four background mask registers and
+changes metal only, so the partition's pins, pin order, outline, clock tree and macros
 are those of the base design, and sign-off checks that (its frozen check). The
 top level is the base top, unchanged, with the revised partition inside. Chip
 integration therefore takes from ``build/handoff/eco/`` the partition's GDS,
@@ -128,7 +128,8 @@ asynchronously. The block releases each through its own synchronizer. Each reset
 must be held for at least its minimum length so that the synchronizer, the reset
 pipeline and the settings handshake are cleared. hclk must run during
 ``rst_core_n``, while ``hresetn`` needs only hclk, and clk_core may then run or
-be held in reset. The lengths are given in the *Cerussite-FPT specification*,
+be held in reset. clk_core may stop at any time while ``rst_core_n`` is low. The
+minimum length counts 16 of its rising edges while the pin is low. The lengths are given in the *Cerussite-FPT specification*,
 section "Figures from the RTL". Either reset can be applied alone.
 ``rst_core_n`` alone keeps the settings and sends them again, and ``hresetn``
 alone returns the registers to their reset values, which disables the channels.

@@ -301,8 +301,9 @@ refreshed continuously. All its fields come from one clk_core cycle, so a read
 is never torn. The snapshot fields read 0 until a snapshot has arrived since the
 end of ``hresetn`` and since the clk_core domain left reset, so they read 0
 while clk_core is in reset as well. After ``hresetn`` alone, STATUS reads 0x1
-(0x3 with clk_core in reset) until the reset values have been sent, and the
-first new snapshot shows the counts that continued in clk_core.
+(0x3 with clk_core in reset) until the first snapshot has arrived, which can be
+before pending reads 0 and then still shows the timebase running. The first new
+snapshot shows the counts that continued in clk_core.
 
 Because armed comes from the snapshot, it can still show the old state for one
 snapshot period after pending has read 0. Software waits for pending = 0 after a
@@ -471,10 +472,14 @@ Where requests meet
        (CONTROL 0 and then 1) cause none.
    * - channel settings arriving while a frame is open
      - The open frame keeps the settings latched at its start, and the new set applies from the
-       next frame start. The set reaches the partitions up to 3 cycles apart, so for a frame that
-       starts within the transfer time of the write, or within those cycles after it, either set is
-       correct in each channel, and channels may differ. A channel never mixes two sets in a
-       frame.
+       next frame start. The set reaches the partitions up to 3 cycles apart, so for a frame whose
+       first beat is at the pins within the transfer time of the write (with or without a transfer
+       in flight) or up to 3 cycles after it, either set is correct in each channel. An earlier
+       frame uses the old set and a later one the new set in every channel. A channel never mixes
+       two sets in a frame.
+   * - a framing write near a frame's end
+     - A frame whose end beat is at the pins within the transfer time of a framing change may
+       complete and report, or be abandoned.
    * - framing and channel settings in one set
      - Frame 0 after the re-arm uses the new channel settings.
    * - reports of several channels ready together
@@ -510,8 +515,9 @@ Where requests meet
        ``hreadyout`` is high and ``hresp`` is low, and the master must drive IDLE as AHB-Lite
        requires.
    * - first AHB access after ``hresetn``
-     - An address phase in the first hclk cycle after ``hresetn`` rises is served in its one data
-       cycle without a wait state, against the reset values. A write to a setting takes effect.
+     - An address phase in the first hclk cycle after ``hresetn`` rises is served like any other
+       access, against the reset values: a legal one in its one data cycle without a wait state,
+       an illegal one with the two-cycle ERROR. A legal write to a setting takes effect.
    * - first AHB access after ``rst_core_n`` alone
      - Served without wait. STATUS shows clk_core in reset until the release has passed its
        synchronizer. The counters, armed, running and the locked bits read 0 until the first
@@ -522,8 +528,8 @@ Where requests meet
    * - first report after either reset
      - None before a frame has completed. After ``rst_core_n`` every enabled channel starts in LOAD.
    * - a counter read while it counts
-     - Returns a snapshot with all 16 bits from one clk_core cycle, at most about two snapshot
-       periods old, modulo 2^16.
+     - Returns a snapshot with all 16 bits from one clk_core cycle, at most 11 hclk cycles old,
+       modulo 2^16.
    * - a counter read while clk_core is in reset
      - Returns 0.
    * - ``hready`` low while this slave is selected

@@ -15,8 +15,8 @@ The design is built in ASAP7 with OpenROAD-flow-scripts. Each channel is one
 hardened partition, ``fpt_channel``, placed eight times in the top level
 ``fpt_top``. The whole design has about 220,000 placed cells and 48 SRAM macros.
 
-The RTL of the base revision is frozen at commit ``fa7e99a`` (``TRACK_BINS`` = 24).
-A later change to it needs a reason from a report, a review finding or a failing
+The RTL of the base revision is frozen (``TRACK_BINS`` = 24), and its last change
+is commit ``55faa62``. A later change to it needs a reason from a report, a review finding or a failing
 test. The revised design is described in section `ECO revision`_.
 
 Terms
@@ -600,9 +600,12 @@ The hclk side is released straight from its synchronizer, so the register file
 is out of reset from the third hclk edge after ``hresetn`` rises. An access
 whose address phase comes at the first edge would still see the synchronous
 reset in its data phase. To avoid losing it, the address phase is captured in
-registers without reset and a write takes priority over the synchronous reset,
-so the access is served in its one data cycle without a wait state, against the
-reset values.
+registers without reset and a write takes priority over the synchronous reset.
+The response is enabled by an address phase taken while the synchronous reset
+is still low, which the master's IDLE in reset confines to that first edge. The
+access is then served like any other access, against the reset values: a legal
+one in its one data cycle without a wait state, an illegal one with the
+two-cycle ERROR.
 
 Each reset must be held for at least its minimum length, which covers its
 synchronizer, its reset pipeline and the handshake of ``config_sync`` in both
@@ -986,7 +989,8 @@ the cycle in which a frame's end beat is at the partition's input ports.
      - 256
      - measured in the workload run (``FIGURE pulse_cycles``)
    * - report latency, end beat at the pins to the first word of channel c's report accepted,
-       idle collector and ``m_axis_tready`` high
+       idle collector and ``m_axis_tready`` high, at every frame rate that drops no report (at most
+       186 cycles to the first report at 512 bins)
      - 6 + (W/4 + S + T + 14) + (11 - c), which is W/4 + 65 - c, so 186 to 193 at 512 bins
      - measured 186 in the workload run (``FIGURE report_latency_cycles``, channel 7 first),
        the terms derived
@@ -1022,9 +1026,17 @@ the cycle in which a frame's end beat is at the partition's input ports.
        in flight
      - 1 hclk cycle and then 3 to 4 clk_core cycles
      - derived
+   * - settings transfer, end of the write's data phase to the set taken in clk_core, a transfer
+       in flight
+     - at most 9 hclk and 12 clk_core edges (7 and 9 when every synchronizer takes the first edge
+       after its input changes), about 33 ns at 1.125 GHz
+     - derived
    * - status snapshot refresh
-     - about every 6 to 7 hclk cycles (15 to 17.5 ns)
-     - estimate, not measured by the testbench
+     - every 6 to 8 hclk cycles (15 to 20 ns)
+     - derived
+   * - age of a snapshot field at the end of a read's data phase
+     - at most 11 hclk cycles (27.5 ns)
+     - derived
    * - minimum length of ``rst_core_n``
      - 16 clk_core cycles, with hclk running
      - derived
@@ -1032,8 +1044,8 @@ the cycle in which a frame's end beat is at the partition's input ports.
      - 4 hclk cycles, with clk_core running or in reset
      - derived
    * - wait states of an access in the first hclk cycle after ``hresetn``
-     - 0
-     - derived
+     - 0 for a legal access
+     - derived, the reset_traffic run checks it
    * - ``rst_core_n`` asserted to ``m_axis_tvalid`` low
      - low from the third clk_core edge after the pin falls
      - derived, the reset_traffic run checks it
