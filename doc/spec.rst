@@ -296,15 +296,15 @@ busy set). Otherwise it is dropped. ``sts_overrun`` pulses, its bank is reused
 for the next frame and nothing else changes, while the timebase still consumes
 its frame number.
 
-The busy set lasts a fixed busy time B after the end beat of an accepted frame.
-An end beat that reaches the partition B or more cycles after the end beat of
+The busy set lasts B after the end beat of an accepted frame whose report is
+pushed, and W/4 + 54 after one whose report is dropped, since a dropped report
+is not assembled. An end beat that reaches the partition B or more cycles after the end beat of
 the last accepted frame is accepted, so at full rate a frame never overruns when
 
    P x W/2 >= B(W, TRACK_BINS, profile enable).
 
-B depends only on the channel's own work, never on the stream, because a report
-that finds no room in ``report_fifo`` is dropped and not waited for. Its values
-are in section `Figures from the RTL`_.
+Backpressure never lengthens it. Its values are in section `Figures from the
+RTL`_.
 
 Report packet
 -------------
@@ -1006,10 +1006,14 @@ the cycle in which a frame's end beat is at the partition's input ports.
    * - tracker, start to done, with or without a detection
      - T = 26
      - derived
-   * - busy time B, the least spacing of two accepted end beats
+   * - busy time B, the least spacing of two accepted end beats when the first one's report is
+       pushed
      - W/4 + 10 + max(43, S + T + 12, S + T + 1 + words), with words = 2, or 2 + TRACK_BINS/2 = 14
        with the profile, so W/4 + 56 without and W/4 + 59 with the profile
      - derived, the overrun run checks it at 16 and 64 bins
+   * - busy time after a frame whose report is dropped
+     - W/4 + 10 + max(43, S + T + 10), so W/4 + 54 with or without the profile
+     - derived
    * - collector gap between packets at saturation
      - 0
      - derived, the overrun run checks the shortest frame without dropped reports
@@ -1055,32 +1059,37 @@ cycles after the last dump group, and T does not change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 26 26 22
+   :widths: 14 8 20 20 20 18
 
    * - TRACK_BINS
      - S
      - B, profile off
      - B, profile on
+     - busy time, report dropped
      - partition latency
    * - 12
      - 6
      - W/4 + 54
      - W/4 + 54
+     - W/4 + 53
      - W/4 + 46
    * - 16
      - 7
      - W/4 + 55
      - W/4 + 55
+     - W/4 + 53
      - W/4 + 47
    * - 20
      - 7
      - W/4 + 55
      - W/4 + 56
+     - W/4 + 53
      - W/4 + 47
    * - 24
      - 8
      - W/4 + 56
      - W/4 + 59
+     - W/4 + 54
      - W/4 + 48
 
 At TRACK_BINS = 24 the shortest frames at full rate are the following. The last
