@@ -14,9 +14,9 @@ Two revisions are delivered. In the revised design (the ECO), a bin that crosses
 during a DETECT dump keeps its background. It is a patch in `eco/`, made as a metal-only change on
 the routed base partition. Both levels carry spare cells (specification, section "Spare cells"),
 and the change wires four of the partition's AND2 spares to the background mask registers, with no
-cell added, moved, removed or resized. The RTL (`rtl/`) is frozen at commit `fa7e99a`
-(`TRACK_BINS` = 24), and a later RTL change needs a reason from a report, a review finding or a
-failing test.
+cell added, moved, removed or resized. The RTL (`rtl/`) is frozen (`TRACK_BINS` = 24), and its
+last change is commit `55faa62`. A later RTL change needs a reason from a report, a review
+finding or a failing test.
 
 **Release 1.2** (commit `05d4a92`, run release-4) is **signed off** at both grades and both
 revisions. One `make signoff` from a clean checkout gave SIGNOFF PASS at the release bars on all
@@ -31,9 +31,15 @@ differ between two builds of the same commit. Two builds with the change gave by
 routed databases (run repeat-1, through two passes of detailed routing). A third build of the
 main line's top (run top-7, from the tree on release 1.2's placement) repeated them and gave
 SIGNOFF PASS at the release bars at both grades and both revisions (setup +87.3 / +31.8 ps, hold
-+12.6 ps). This
-change has had no whole release run, so a build of the main line gives a layout that is not the
-one of release 1.2.
++12.6 ps).
+
+Commit `55faa62` then mended two faults of the top's hclk side, which the bench's runs
+reset_hold and reset_traffic showed. STATUS showed clk_core in reset one hclk cycle before
+pending and without clearing the snapshot fields, and an illegal access in the first hclk cycle
+after `hresetn` was answered OKAY instead of with the two-cycle ERROR. Both runs pass at both
+levels and in both revisions. The top changes, so it is laid out again. A whole release run of
+this commit (run release-5) is in progress, and until its record lands, no layout of the main
+line's top is signed off.
 
 ## Release 1.2 targets and results
 
