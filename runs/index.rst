@@ -559,3 +559,13 @@ figures only show where hold buffers will go.
      - 0 router violations, no drc marker
      - 5,596
      - `The main line's top with the repeatable tree stage <top-7.rst>`_
+   * - release-5
+     - all eight configurations
+     - whole make signoff from commit 55faa62 (the hclk side mended, the top laid out again); the four partition configurations SIGNOFF PASS at the release bars; the base top fails only its record check at both grades (excepted endpoints 2,460, recorded 2,458), so the revised tops' sign-off did not start; 3,271 hold buffers at the top
+     - +42.3 / +97.8 (partition), +10.7 / +66.2 (top) at sign-off
+     - 0
+     - +11.5 (partition), +11.6 (top) at FF
+     - 0
+     - 0 router violations, deck passed (six runs)
+     - 3,804 (partition), 5,607 (top)
+     - `Release run of the mended hclk side: the tops fail only their record <release-5.rst>`_

@@ -38,8 +38,12 @@ reset_hold and reset_traffic showed. STATUS showed clk_core in reset one hclk cy
 pending and without clearing the snapshot fields, and an illegal access in the first hclk cycle
 after `hresetn` was answered OKAY instead of with the two-cycle ERROR. Both runs pass at both
 levels and in both revisions. The top changes, so it is laid out again. A whole release run of
-this commit (run release-5) is in progress, and until its record lands, no layout of the main
-line's top is signed off.
+this commit (run release-5) built both levels of both revisions. The four partition
+configurations gave SIGNOFF PASS at the release bars, and the base top passed every check at
+both grades but `record` (setup +66.2 / +10.7 ps, hold +11.6 ps, clk_core port skew 39.9 ps).
+The change adds two endpoints under the top's exceptions, and `runs/signoff.csv` still holds the
+old count (2,458 against 2,460). The revised tops' sign-off runs did not start, so no layout of
+the main line's top is signed off yet, and release 1.2 stays the signed-off release.
 
 ## Release 1.2 targets and results
 
@@ -99,6 +103,13 @@ off), OpenROAD-flow-scripts with OpenROAD, OpenSTA and Yosys, the ASAP7 PDK, Ver
 Verilog, KLayout, and Python 3.11 with pytest, numpy and docutils.
 
 ## Open items
+
+- The main line's top (commit `55faa62`) is not signed off. In run release-5 the base top failed
+  only the `record` check, on a count that the RTL change moved, and the revised tops were not
+  run. The figures must be renewed with `--record`, and a whole release run made again.
+- At 1.2 GHz the new top has +10.7 ps of setup (run release-5), on a collector path that carries
+  three hold buffers from the tree stage's repair, and its clk_core port skew is 39.9 ps against
+  a limit of 41.7 ps.
 
 - A whole `make signoff` took 3 h 22 min (run release-4) against a target of about 3 h. The two
   pairs of top sign-off runs go one after the other (86 minutes), and the four flat timing runs go
