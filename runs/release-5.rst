@@ -104,10 +104,27 @@ top view), and the summed drops at both grades:
      - 2.278% / 2.273%
      - 2.353% / 2.420%
 
-Flat timing of the base design at 1.125 GHz passed: setup +66.2 ps (func) and +156.1 ps
-(shift) at SS, hold +11.5 / +12.3 ps at FF. Its three bad inputs failed as they must. The flat
-timing at 1.2 GHz and the revised design's own checks on the top were still running when this
-record was written, and are not reported here.
+Flat timing of the base design passed at both grades, and its three bad inputs failed as they
+must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing (ps)
+     - SS func setup
+     - SS shift setup
+     - FF hold, func / shift
+   * - Base, 1.125 GHz
+     - +66.2
+     - +156.1
+     - +11.5 / +12.3
+   * - Base, 1.2 GHz
+     - +10.7
+     - +156.1
+     - +11.5 / +12.3
+
+The revised design's own checks on the top (scan flush, flat timing) were still running when
+this record was written, and are not reported here.
 
 Stage times
 ===========

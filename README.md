@@ -107,9 +107,9 @@ Verilog, KLayout, and Python 3.11 with pytest, numpy and docutils.
 - The main line's top (commit `55faa62`) is not signed off. In run release-5 the base top failed
   only the `record` check, on a count that the RTL change moved, and the revised tops were not
   run. The figures must be renewed with `--record`, and a whole release run made again.
-- At 1.2 GHz the new top has +10.7 ps of setup (run release-5), on a collector path that carries
-  three hold buffers from the tree stage's repair, and its clk_core port skew is 39.9 ps against
-  a limit of 41.7 ps.
+- At 1.2 GHz the new top has +10.7 ps of setup at sign-off and in flat timing (run release-5),
+  on a collector path that carries three hold buffers from the tree stage's repair, and its
+  clk_core port skew is 39.9 ps against a limit of 41.7 ps.
 
 - A whole `make signoff` took 3 h 22 min (run release-4) against a target of about 3 h. The two
   pairs of top sign-off runs go one after the other (86 minutes), and the four flat timing runs go
