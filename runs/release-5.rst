@@ -33,7 +33,9 @@ top failed at both grades on the ``record`` check alone::
 
 The RTL change adds two endpoints under the top's exceptions, and ``runs/signoff.csv`` still
 held run rebuild-5's count. The record should have been renewed with ``--record`` before the
-release run. Because the base tops' targets failed, make did not start the revised tops'
+release run. After it, ``signoff run --only exceptions --record`` on this run's layouts, for the
+four top configurations, wrote 2,460 to the file for each of them and changed no other figure
+(17 exceptions, and the same largest max delay). Because the base tops' targets failed, make did not start the revised tops'
 sign-off runs (``so-top-eco`` depends on ``so-top``), so ``fpt_top-eco`` and
 ``fpt_top_1200-eco`` have no verdict from this run.
 

@@ -106,7 +106,8 @@ Verilog, KLayout, and Python 3.11 with pytest, numpy and docutils.
 
 - The main line's top (commit `55faa62`) is not signed off. In run release-5 the base top failed
   only the `record` check, on a count that the RTL change moved, and the revised tops were not
-  run. The figures must be renewed with `--record`, and a whole release run made again.
+  run. `runs/signoff.csv` now holds the new count (`signoff run --only exceptions --record` on
+  run release-5's four top configurations), and a whole release run is still to be made.
 - At 1.2 GHz the new top has +10.7 ps of setup at sign-off and in flat timing (run release-5),
   on a collector path that carries three hold buffers from the tree stage's repair, and its
   clk_core port skew is 39.9 ps against a limit of 41.7 ps.
