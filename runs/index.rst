@@ -561,11 +561,11 @@ figures only show where hold buffers will go.
      - `The main line's top with the repeatable tree stage <top-7.rst>`_
    * - release-5
      - all eight configurations
-     - whole make signoff from commit 55faa62 (the hclk side mended, the top laid out again); the four partition configurations SIGNOFF PASS at the release bars; the base top fails only its record check at both grades (excepted endpoints 2,460, recorded 2,458), so the revised tops' sign-off did not start; 3,271 hold buffers at the top
+     - whole make signoff from commit 55faa62 (the hclk side mended, the top laid out again); the four partition configurations SIGNOFF PASS at the release bars; the base top fails only its record check at both grades (excepted endpoints 2,460, recorded 2,458), so make did not start the revised tops' sign-off; run by hand after the record's renewal, the revised tops gave SIGNOFF PASS at the release bars at both grades; 3,271 hold buffers at the top
      - +42.3 / +97.8 (partition), +10.7 / +66.2 (top) at sign-off
      - 0
      - +11.5 (partition), +11.6 (top) at FF
      - 0
      - 0 router violations, deck passed (six runs)
      - 3,804 (partition), 5,607 (top)
-     - `Release run of the mended hclk side: the tops fail only their record <release-5.rst>`_
+     - `Release run of the mended hclk side: the base tops fail only their record <release-5.rst>`_

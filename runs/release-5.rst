@@ -1,6 +1,6 @@
 =====================================================================
-Release run of the mended hclk side: the tops fail only their record
-=====================================================================
+Release run of the mended hclk side: the base tops fail only their record
+==========================================================================
 
 ``make signoff`` ran from a fresh clone of commit ``55faa62`` in the project's usual place, with
 ``build/`` a link to an empty cache folder, so the lock check compared the locked limits. The
@@ -125,8 +125,26 @@ must:
      - +156.1
      - +11.5 / +12.3
 
-The revised design's own checks on the top (scan flush, flat timing) were still running when
-this record was written, and are not reported here.
+Revised tops
+============
+
+With the renewed record, the revised tops' sign-off ran on this run's layouts at both grades, 7
+cores each, side by side, with the same commands as make's (01:48 to 02:57, while make went on
+with the revised design's own checks). Both gave SIGNOFF PASS at the release bars with
+``not_run`` empty, and their ``[frozen]`` check found 0 changes in every item::
+
+   SIGNOFF PASS fpt_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS fpt_top_1200-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Their figures equal the base top's: setup +66.2 / +10.7 ps, hold +11.6 ps, static drop 2.014% /
+2.144%. The summed drops passed (VDD 2.279% / 2.354%, VSS 2.273% / 2.420%). make's scan flush of
+the revised top passed (10 chains), and its flat timing at 1.125 GHz passed with setup +66.2 ps
+and hold +11.4 / +12.3 ps. The revised design's flat timing at 1.2 GHz was still running when this
+record was written, and is not reported here.
+
+So the four partition configurations and the two revised tops have SIGNOFF PASS from this
+layout, and the two base tops passed every check but ``record``, whose file now holds their
+count. The base tops have not been run again with it, so this run is not a release.
 
 Stage times
 ===========

@@ -41,9 +41,11 @@ levels and in both revisions. The top changes, so it is laid out again. A whole 
 this commit (run release-5) built both levels of both revisions. The four partition
 configurations gave SIGNOFF PASS at the release bars, and the base top passed every check at
 both grades but `record` (setup +66.2 / +10.7 ps, hold +11.6 ps, clk_core port skew 39.9 ps).
-The change adds two endpoints under the top's exceptions, and `runs/signoff.csv` still holds the
-old count (2,458 against 2,460). The revised tops' sign-off runs did not start, so no layout of
-the main line's top is signed off yet, and release 1.2 stays the signed-off release.
+The change adds two endpoints under the top's exceptions, and `runs/signoff.csv` held the old
+count (2,458 against 2,460). After the count was renewed, the revised tops' sign-off on the same
+layouts gave SIGNOFF PASS at the release bars at both grades. The base tops have not run again,
+so the main line's top is not signed off at both revisions, and release 1.2 stays the signed-off
+release.
 
 ## Release 1.2 targets and results
 
@@ -105,8 +107,8 @@ Verilog, KLayout, and Python 3.11 with pytest, numpy and docutils.
 ## Open items
 
 - The main line's top (commit `55faa62`) is not signed off. In run release-5 the base top failed
-  only the `record` check, on a count that the RTL change moved, and the revised tops were not
-  run. `runs/signoff.csv` now holds the new count (`signoff run --only exceptions --record` on
+  only the `record` check, on a count that the RTL change moved, and the revised tops passed
+  after its renewal. `runs/signoff.csv` now holds the new count (`signoff run --only exceptions --record` on
   run release-5's four top configurations), and a whole release run is still to be made.
 - At 1.2 GHz the new top has +10.7 ps of setup at sign-off and in flat timing (run release-5),
   on a collector path that carries three hold buffers from the tree stage's repair, and its
