@@ -1,6 +1,6 @@
-=====================================================================
+=========================================================================
 Release run of the mended hclk side: the base tops fail only their record
-==========================================================================
+=========================================================================
 
 ``make signoff`` ran from a fresh clone of commit ``55faa62`` in the project's usual place, with
 ``build/`` a link to an empty cache folder, so the lock check compared the locked limits. The
