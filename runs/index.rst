@@ -569,3 +569,13 @@ figures only show where hold buffers will go.
      - 0 router violations, deck passed (six runs)
      - 3,804 (partition), 5,607 (top)
      - `Release run of the mended hclk side: the base tops fail only their record <release-5.rst>`_
+   * - release-6
+     - all eight configurations
+     - whole make signoff from a clean checkout of cfb3169 on a machine slowed by the host (top GDS after 4 h 26 min); the four partition configurations and the base top at both grades SIGNOFF PASS at the release bars, with run release-5's figures to the printed digit; make stopped by hand after the base tops' sign-off and flat timing, before the revised tops' sign-off; the revised design's flat timing at 1.2 GHz run by hand passes; 3,271 hold buffers at the top
+     - +42.3 / +97.8 (partition), +10.7 / +66.2 (top) at sign-off
+     - 0
+     - +11.5 (partition), +11.6 (top) at FF
+     - 0
+     - 0 router violations, deck passed (six runs)
+     - 3,804 (partition), 5,607 (top)
+     - `Release run of commit cfb3169: the base tops pass, the revised tops' turn not reached <release-6.rst>`_
