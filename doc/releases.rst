@@ -40,16 +40,55 @@ has run 10 minutes (``FLAT_HOLD_S``), past its peak of memory (run speed-2).
 check finds no locked copy to compare and reports N/A.
 
 Release 1.0, with four configurations, took 2 h 46 min (run release-1). Release 1.1, with eight,
-took 3 h 33 min (run release-3), and release 1.2 took 3 h 22 min (run release-4). Where that time
+took 3 h 33 min (run release-3), and release 1.2 took 3 h 22 min (run release-4). Runs release-5 and
+release-6 of the main line ran on a slower machine and did not end as one run: run release-5's
+base tops' sign-off ended after 5 h 2 min, and run release-6's after 5 h 57 min, while the host
+took up to 28% of the cores' time. Where that time
 goes is in the stage times of the records "Release 1.1: both revisions at both grades signed off
 in one run" and "Release 1.2: both revisions at both grades signed off in one run".
+
+The main line after release 1.2
+===============================
+
+The main line (commit ``cfb3169``) differs from release 1.2 in two ways, both at the top level:
+
+- The top's tree stage removes the scan link buffers in name order
+  (``flow/fpt_top/scan_reorder.tcl``). It removed them in the order of their object handles,
+  which follows memory addresses, so the database's object numbers, and with them detailed
+  routing's tracks, changed from one build to the next, and run release-4's routed top differed
+  from run top-6's. Two builds of the top from run release-4's placement, through the tree,
+  global routing and two passes of detailed routing, wrote byte-identical routed databases (run
+  repeat-1), and a third build repeated them (run top-7).
+- The RTL of commit ``55faa62`` mends two faults of the top's hclk side: STATUS shows clk_core in
+  reset together with pending and without the snapshot fields, and an illegal access in the
+  first hclk cycle after ``hresetn`` gets the two-cycle ERROR. The bench's runs reset_hold and
+  reset_traffic pass at both levels and in both revisions. The partition's RTL is unchanged, and
+  the top is a new layout. The change adds two endpoints under the top's exceptions, 2,460 in
+  all, which ``runs/signoff.csv`` holds.
+
+The main line has SIGNOFF PASS at the release bars on all eight configurations, from two whole
+release runs of the same RTL, flow, scripts and limits, neither of which ended as one run:
+
+- Run release-6 (commit ``cfb3169``) gave SIGNOFF PASS on the four partition configurations and
+  on the base top at both grades, and every own check of the base design passed and failed on
+  its bad input. The revised design's flat timing at 1.2 GHz, run beside it by hand with make's
+  script and inputs, passed too. make was stopped by hand before the revised tops' sign-off had
+  ended, since the whole run would not have ended within the session.
+- Run release-5 (commit ``55faa62``) gave SIGNOFF PASS on the revised top at both grades on its
+  own layout, after the count of excepted endpoints in ``runs/signoff.csv`` was renewed from its
+  tops. Its base top had failed only the ``record`` check, on that count.
+
+Run release-6's base top has run release-5's sign-off figures to the printed digit, and its layout
+picture is the same file byte for byte. The main line is therefore signed off, but it is not a
+release: no single run of it gave SIGNOFF PASS on every configuration. On the machine of both runs,
+a whole run takes longer than a session (section "The release run" above).
 
 Release 1.2
 ===========
 
 Release 1.2 is commit ``05d4a92``, and its release run is run release-4. Run release-4 gave
 SIGNOFF PASS at the release bars on all eight configurations, and every own check passed and
-failed on its bad input. The README holds its targets table for each grade and revision. The
+failed on its bad input. Its targets table for each grade and revision is below. The
 figures of each configuration, the stage times and the comparison of the top's views with
 release 1.1's are in the record "Release 1.2: both revisions at both grades signed off in one
 run". The release changes the following against release 1.1:
@@ -72,19 +111,116 @@ run". The release changes the following against release 1.1:
 Release 1.2 missed its own target of about 3 h for a whole run by 22 minutes. It took 3 h 22 min
 here, which scales to about 5 h 19 min on a machine 1.58 times slower.
 
-After the release
------------------
+Release 1.2 targets and results
+-------------------------------
 
-Run release-4's routed top is not the same as run top-6's, although both come from the same
-flow and the same placement. The top's tree stage removed the scan link buffers in the order of
-their object handles. That order follows memory addresses, so the database's object numbers,
-and with them detailed routing's tracks, changed from one build to the next. The main line now
-removes the buffers in name order (``flow/fpt_top/scan_reorder.tcl``). Two builds of the top
-from run release-4's placement, through the tree, global routing and two passes of detailed
-routing, then wrote byte-identical routed databases (run repeat-1). A third build, carried to
-GDS, repeated them, and its base and revised tops gave SIGNOFF PASS at the release bars at both
-grades (run top-7). This change has had no whole release run, and a build of the main line gives another
-layout than release 1.2's.
+Figures from run release-4 (commit ``05d4a92``), read from each configuration's sign-off report
+and our own checks. Setup is read at SS and hold at FF. Timing figures through a register file
+rest on its typical-only view and are estimates. One layout of each revision serves both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Base, 1.125 GHz
+     - Base, 1.2 GHz
+     - Revised, 1.125 GHz
+     - Revised, 1.2 GHz
+   * - Partition sign-off
+     - SIGNOFF PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - Partition setup / hold
+     - no violation
+     - +97.8 / +11.5 ps
+     - +42.3 / +11.5 ps
+     - +97.7 / +11.4 ps
+     - +42.2 / +11.4 ps
+   * - Partition static drop, worst rail
+     - 0.5%
+     - 0.266%
+     - 0.283%
+     - 0.266%
+     - 0.283%
+   * - Partition power (workload, TT)
+     - recorded
+     - 45.6 mW
+     - 47.0 mW
+     - 45.6 mW
+     - 47.0 mW
+   * - Top sign-off
+     - SIGNOFF PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - Top setup / hold
+     - hold at least +10 ps
+     - +87.6 / +13.2 ps
+     - +32.1 / +13.2 ps
+     - +87.6 / +13.2 ps
+     - +32.1 / +13.2 ps
+   * - Top port skew
+     - 5% of the period
+     - 23.2 ps
+     - 23.2 ps
+     - 23.2 ps
+     - 23.2 ps
+   * - Top static drop, worst rail
+     - 2.5%
+     - 2.012%
+     - 2.070%
+     - 2.012%
+     - 2.070%
+   * - Top power (workload, TT, whole block)
+     - recorded
+     - 380.5 mW
+     - 392.0 mW
+     - 380.5 mW
+     - 392.0 mW
+   * - Summed drop of both levels, VDD (own check)
+     - 3% per rail
+     - 2.278%
+     - 2.353%
+     - 2.279%
+     - 2.354%
+   * - Flat timing, setup (SS func) / hold (FF) (own check)
+     - hold at least +10 ps
+     - +68.3 / +11.5 ps
+     - +12.8 / +11.5 ps
+     - +68.2 / +11.4 ps
+     - +12.7 / +11.4 ps
+   * - Cells added, moved, removed, resized by the revision
+     - 0 (metal only)
+     - (base)
+     - (base)
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Measured (run release-4)
+   * - Spare cells
+     - about 1 to 2% of the cells
+     - partition 384 gates, 24 flops and 48 tie cells (1.5% of its cells without the ties), 4 AND2 taken by the revision; top 184 gates and 23 tie cells
+   * - Cells placed and routed
+     - recorded
+     - partition 28,115, top 31,117, spare and tie cells included
+   * - SLVT share
+     - at most 28%
+     - partition 13.3%, top 9.5%
+   * - Hold buffers of the top
+     - at most 5,000
+     - 4,079 (15,165 in release 1.1)
+   * - Whole ``make signoff``
+     - at most about 3 h here
+     - 3 h 22 min (missed); about 5 h 19 min on a machine 1.58 times slower, scaled and not measured
 
 Release 1.1
 ===========
