@@ -79,8 +79,8 @@ release runs of the same RTL, flow, scripts and limits, neither of which ended a
   tops. Its base top had failed only the ``record`` check, on that count.
 
 Run release-6's base top has run release-5's sign-off figures to the printed digit, and its layout
-picture is the same file byte for byte. The main line is therefore signed off, but it is not a
-release: no single run of it gave SIGNOFF PASS on every configuration. On the machine of both runs,
+picture is the same file byte for byte. The main line is not a release, since no single run of
+it gave SIGNOFF PASS on every configuration. On the machine of both runs,
 a whole run takes longer than a session (section "The release run" above).
 
 Release 1.2
