@@ -607,6 +607,19 @@ access is then served like any other access, against the reset values: a legal
 one in its one data cycle without a wait state, an illegal one with the
 two-cycle ERROR.
 
+The response and the writes are also enabled by the synchronizer's first stage
+(``first_n`` of ``reset_sync``), which falls at once with ``hresetn`` and rises
+at the first hclk edge after the release. So at every hclk edge while
+``hresetn`` is low, ``hreadyout`` is high, ``hresp`` low and no write takes
+effect, whatever the registers without reset hold. This includes an edge within
+the first access's data cycle, when ``hresetn`` falls again there: that access
+is lost like any transfer during ``hresetn``. The first edge after the release
+is the first at which that flop takes it, so ``hresetn`` must rise at least the
+flop's recovery time before the edge that carries the first address phase. The
+stage feeds the response logic directly: a release close to an hclk edge can
+leave it settling late in that cycle, in which only the first access's response
+depends on it.
+
 Each reset must be held for at least its minimum length, which covers its
 synchronizer, its reset pipeline and the handshake of ``config_sync`` in both
 clocks. The lengths are in section `Figures from the RTL`_.

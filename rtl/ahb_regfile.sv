@@ -3,7 +3,9 @@
 // response. The first hclk edge after hresetn rises still looks like reset to every synchronized flop,
 // so the address phase lands in registers without reset and a write wins over the synchronous reset.
 // An access presented in the cycle in which hresetn rises is then served like any other: a legal one
-// in its only data cycle, an illegal one with the two-cycle ERROR.
+// in its only data cycle, an illegal one with the two-cycle ERROR. first_n, the first stage of the
+// hclk reset synchronizer, enables the response and the writes: it falls at once with hresetn, so
+// the registers without reset have no effect while hresetn is low.
 module ahb_regfile #(
   parameter int          CHANNELS = 8,
   parameter logic [31:0] IDENTITY = 32'h4650_5401,
@@ -14,6 +16,7 @@ module ahb_regfile #(
 ) (
   input  logic                   hclk,
   input  logic                   reset_n,
+  input  logic                   first_n,
 
   input  logic                   hsel,
   input  logic [11:0]            haddr,
@@ -106,11 +109,12 @@ module ahb_regfile #(
   logic write_enable;
 
   // The response follows the access out of reset and after the address phase at the first edge
-  // after hresetn. The synchronized reset falls at once with hresetn, so hreadyout is high and
-  // hresp low there whatever the address registers hold.
-  assign respond = reset_n | access_in_reset;
+  // after hresetn. first_n falls at once with hresetn, also within a data cycle, so at every hclk
+  // edge while hresetn is low hreadyout is high, hresp low and no write takes effect, whatever the
+  // registers without reset hold.
+  assign respond = first_n & (reset_n | access_in_reset);
   assign error_first = respond & access_valid & ~access_ok & ~error_second;
-  assign write_enable = access_valid & access_ok & access_write;
+  assign write_enable = first_n & access_valid & access_ok & access_write;
   assign hreadyout = ~error_first;
   assign hresp = respond & access_valid & ~access_ok;
 

@@ -53,21 +53,25 @@ module fpt_top (
   // Resets
   logic core_synced_n;
   logic host_reset_n;
+  logic host_first_n;
 
   reset_sync u_core_reset_sync (
     .clk       (clk_core),
     .reset_in_n(rst_core_n),
     .test_mode (test_mode),
-    .reset_n   (core_synced_n)
+    .reset_n   (core_synced_n),
+    .first_n   ()
   );
 
   // The hclk side is released straight from its synchronizer, so that the register file is out
-  // of reset at the second hclk edge after hresetn rises
+  // of reset at the second hclk edge after hresetn rises. The first stage enables the register
+  // file's response and writes, so that they stop at once when hresetn falls.
   reset_sync u_host_reset_sync (
     .clk       (hclk),
     .reset_in_n(hresetn),
     .test_mode (test_mode),
-    .reset_n   (host_reset_n)
+    .reset_n   (host_reset_n),
+    .first_n   (host_first_n)
   );
 
   // The clk_core reset spreads from the centre of the die through one register for each half and
@@ -136,6 +140,7 @@ module fpt_top (
   ) u_regfile (
     .hclk            (hclk),
     .reset_n         (host_reset_n),
+    .first_n         (host_first_n),
     .hsel            (hsel),
     .haddr           (haddr),
     .htrans          (htrans),

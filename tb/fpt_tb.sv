@@ -806,15 +806,17 @@ module fpt_tb;
     ahb_single(access(address, 1'b0, 1'b0), 64'h0, data);
   endtask
 
-  // An idle slave answers OKAY with hreadyout high, also in reset
+  // An idle slave answers OKAY with hreadyout high, also in reset. The pin is low from power-up
+  // without a falling edge, so the first two edges of that reset are not checked.
   int ahb_reset_low_cycles;
+  bit ahb_released_once;
 
   initial begin
     forever begin
       @(posedge hclk);
       if (!hresetn) begin
         ahb_reset_low_cycles++;
-        if (ahb_reset_low_cycles > 2 && (!hreadyout || hresp)) begin
+        if ((ahb_reset_low_cycles > 2 || ahb_released_once) && (!hreadyout || hresp)) begin
           fail($sformatf("hreadyout %0d hresp %0d during hresetn", hreadyout, hresp));
         end
       end else begin
@@ -939,19 +941,43 @@ module fpt_tb;
     access_count = 1;
   endtask
 
+  // The first access's address phase is taken, and hresetn falls again within its data cycle.
+  // The access is lost.
+  task automatic first_access_reset_again();
+    @(posedge hclk);
+    @(negedge hclk);
+    ahb_idle();
+    wait_ns(HCLK_PERIOD_NS * (0.05 + 0.4 * random_fraction()));
+    hresetn = 1'b0;
+    $display("[%0.1f ns] hresetn again in the data cycle of the access after hresetn", $realtime);
+    repeat (ahb_reset_cycles) @(posedge hclk);
+    wait_ns(HCLK_PERIOD_NS * (0.05 + 0.4 * random_fraction()));
+    hresetn = 1'b1;
+    hready_forced = 1'b0;
+    first_after_ahb_reset = 1'b1;
+  endtask
+
   // hresetn rises at a falling edge of hclk together with the address phase of an access, which
   // the next rising edge takes
+  bit ahb_reset_again;
+
   task automatic ahb_reset_release(input bit first);
     if (first) begin
       @(negedge hclk);
       hready_forced = 1'b1;
       hready_force_value = 1'b1;
       hresetn = 1'b1;
+      ahb_released_once = 1'b1;
       ahb_present(0);
-      first_access_data_phase("hresetn");
+      if (ahb_reset_again) begin
+        first_access_reset_again();
+      end else begin
+        first_access_data_phase("hresetn");
+      end
     end else begin
       wait_ns(HCLK_PERIOD_NS * (0.05 + 0.4 * random_fraction()));
       hresetn = 1'b1;
+      ahb_released_once = 1'b1;
       hready_forced = 1'b0;
       first_after_ahb_reset = 1'b1;
     end
@@ -1017,6 +1043,7 @@ module fpt_tb;
     core = command[0];
     ahb = command[1];
     first = command[3];
+    ahb_reset_again = command[6];
     skew_ns = real'(command[31:16]) / 1000.0;
     if (command[2]) begin
       wait_ns(real'(next_random(misc_random) % 2500) / 1000.0);

@@ -396,14 +396,18 @@ class Case:
     def clock(self, running):
         self.emit((OP_CLOCK << 56) | int(running), "clk_core " + ("runs" if running else "stopped"))
 
-    def reset(self, core=False, ahb=False, random_phase=False, garbage=False, idles=False, skew_ps=0, first=None):
+    def reset(self, core=False, ahb=False, random_phase=False, garbage=False, idles=False, skew_ps=0, first=None,
+              again=False):
         """Resets at their minimum length. first is an access in the first hclk cycle after the
         reset (after hresetn when both are given). With garbage the driver streams through the
-        reset, and with idles it leaves idle cycles until a few cycles after rst_core_n rises."""
+        reset, and with idles it leaves idle cycles until a few cycles after rst_core_n rises.
+        With again, hresetn falls once more in the first access's data cycle, which loses it."""
+        assert not again or (ahb and first is not None)
         word = (OP_RESET << 56) | int(core) | (int(ahb) << 1) | (int(random_phase) << 2)
-        word |= (int(first is not None) << 3) | (int(garbage) << 4) | (int(idles) << 5) | ((skew_ps & 0xFFFF) << 16)
+        word |= (int(first is not None) << 3) | (int(garbage) << 4) | (int(idles) << 5) | (int(again) << 6)
+        word |= (skew_ps & 0xFFFF) << 16
         names = [n for n, on in (("rst_core_n", core), ("hresetn", ahb)) if on]
-        self.emit(word, "reset " + " and ".join(names))
+        self.emit(word, "reset " + " and ".join(names) + (", hresetn again in the first access" if again else ""))
         if core and ahb:
             self.model.reset_core()
             self.model.reset_ahb()
@@ -419,6 +423,7 @@ class Case:
             size = first.get("size", 2)
             value = first.get("value", 0)
             legal = size == 2 and self.model.read_register(offset)[1] == "okay"
+            assert not (again and legal)
             if not legal:
                 value = 0
             elif write:
@@ -430,6 +435,8 @@ class Case:
             self.emit(access, f"first access: {'write' if write else 'read'} {offset:03x}"
                               f"{'' if size == 2 else f' size {size}'}{'' if legal else ' error'}")
             self.emit((MASK32 << 32) | value)
+        if again:
+            self.model.reset_ahb()
 
     def hold_core_reset(self, asserted, garbage=False):
         self.emit((OP_HOLD_RESET << 56) | 1 | (int(asserted) << 1) | (int(garbage) << 2),
@@ -957,6 +964,13 @@ def reset_traffic(case):
     case.reset(ahb=True, first={"offset": 0x01C})
     case.settle(disabled=True)
     case.reset(ahb=True, first={"offset": CONTROL, "write": True, "size": 0, "value": 1})
+    case.settle(disabled=True)
+    case.read(CONTROL)
+
+    case.note("hresetn again in the data cycle of an illegal access in the first hclk cycle after hresetn")
+    case.reset(ahb=True, first={"offset": 0x01C}, again=True)
+    case.settle(disabled=True)
+    case.reset(ahb=True, first={"offset": CONTROL, "write": True, "size": 0, "value": 1}, again=True)
     case.settle(disabled=True)
     case.read(CONTROL)
 

@@ -11,9 +11,11 @@ module reset_sync (
   input  logic clk,
   input  logic reset_in_n,
   input  logic test_mode,
-  output logic reset_n
+  output logic reset_n,
+  output logic first_n
 );
   assign reset_n = 1'b1;
+  assign first_n = 1'b1;
 endmodule
 VERILOG
 
