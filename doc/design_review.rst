@@ -147,13 +147,16 @@ are runs of the top-level testbench, named as in its case generator.
        flops without reset, and a write takes priority over the synchronous reset. An address phase
        taken while the synchronous reset is still low enables the response, so a legal access is
        served in its one data cycle without a wait state and an illegal one gets the two-cycle
-       ERROR. The synchronizer's first stage, which falls at once with ``hresetn``, also enables
-       the response and the writes, so ``hreadyout`` is high, ``hresp`` low and no write takes
-       effect at any hclk edge while ``hresetn`` is low, also when it falls again within that
-       access's data cycle.
+       ERROR. A flop beside the synchronizer's chain, which ``hresetn`` sets at once and the first
+       edge after the release clears, also enables the response and the writes, so ``hreadyout``
+       is high, ``hresp`` low and no write takes effect at any hclk edge while ``hresetn`` is low,
+       also when it falls again within that access's data cycle. The chain's first stage feeds
+       only its second.
      - bench runs reset_minimum and reset_traffic (an access in the first cycle after each reset,
        legal and illegal, and two illegal ones in whose data cycle ``hresetn`` falls again; the
-       bench checks ``hreadyout`` and ``hresp`` at every hclk edge while ``hresetn`` is low)
+       bench checks ``hreadyout`` and ``hresp`` at every hclk edge while ``hresetn`` is low); the
+       top's crossings check at sign-off (the chain, and the flop's use listed with its release
+       condition)
    * - DR-20
      - serious
      - The all-ones write mask registers are constant, so synthesis would remove them, and the ECO

@@ -134,10 +134,9 @@ section "Figures from the RTL". Either reset can be applied alone.
 ``rst_core_n`` alone keeps the settings and sends them again, and ``hresetn``
 alone returns the registers to their reset values, which disables the channels.
 In ``test_mode`` the synchronizers are bypassed and the reset pins act directly.
-An AHB access at the first hclk edge after ``hresetn`` rises is served only if the
-pin rose at least the recovery time of the synchronizer's first flop before that
-edge; after a later rise the next edge counts as the first (specification,
-section "Resets").
+The release that an AHB access at the first hclk edge after ``hresetn`` needs is
+given in the *Cerussite-FPT interface*, section "Where requests meet", row "first
+AHB access after ``hresetn``".
 
 Front end
 =========

@@ -515,9 +515,12 @@ Where requests meet
        ``hreadyout`` is high and ``hresp`` is low, and the master must drive IDLE as AHB-Lite
        requires.
    * - first AHB access after ``hresetn``
-     - An address phase in the first hclk cycle after ``hresetn`` rises is served like any other
+     - An address phase at the first hclk edge after ``hresetn`` rises is served like any other
        access, against the reset values: a legal one in its one data cycle without a wait state,
-       an illegal one with the two-cycle ERROR. A legal write to a setting takes effect.
+       an illegal one with the two-cycle ERROR. A legal write to a setting takes effect. This holds
+       if ``hresetn`` rose at least 250 ps before that edge, as AHB-Lite's release after a rising
+       edge of HCLK gives. After a later rise the next edge counts as the first, and the master
+       must drive IDLE at this one.
    * - first AHB access after ``rst_core_n`` alone
      - Served without wait. STATUS shows clk_core in reset until the release has passed its
        synchronizer. The counters, armed, running and the locked bits read 0 until the first

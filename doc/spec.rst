@@ -607,18 +607,19 @@ access is then served like any other access, against the reset values: a legal
 one in its one data cycle without a wait state, an illegal one with the
 two-cycle ERROR.
 
-The response and the writes are also enabled by the synchronizer's first stage
-(``first_n`` of ``reset_sync``), which falls at once with ``hresetn`` and rises
-at the first hclk edge after the release. So at every hclk edge while
+The response and the writes are also enabled by ``first_n`` of ``reset_sync``.
+It comes from ``in_reset``, a flop beside the synchronizer's chain, which
+``hresetn`` sets at once and the first hclk edge after the release clears; the
+chain's first stage feeds only its second. So at every hclk edge while
 ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` low and no write takes
 effect, whatever the registers without reset hold. This includes an edge within
 the first access's data cycle, when ``hresetn`` falls again there: that access
-is lost like any transfer during ``hresetn``. The first edge after the release
-is the first at which that flop takes it, so ``hresetn`` must rise at least the
-flop's recovery time before the edge that carries the first address phase. The
-stage feeds the response logic directly: a release close to an hclk edge can
-leave it settling late in that cycle, in which only the first access's response
-depends on it.
+is lost like any transfer during ``hresetn``. The release that the first access
+needs is given in the *Cerussite-FPT interface*, section "Where requests meet",
+row "first AHB access after ``hresetn``". After a release within the flop's
+recovery time, ``in_reset`` may settle late in the following cycle; the master
+then drives IDLE at that edge, so no access is in its data phase and every load
+of ``first_n`` is held by the idle access.
 
 Each reset must be held for at least its minimum length, which covers its
 synchronizer, its reset pipeline and the handshake of ``config_sync`` in both

@@ -3,9 +3,9 @@
 // response. The first hclk edge after hresetn rises still looks like reset to every synchronized flop,
 // so the address phase lands in registers without reset and a write wins over the synchronous reset.
 // An access presented in the cycle in which hresetn rises is then served like any other: a legal one
-// in its only data cycle, an illegal one with the two-cycle ERROR. first_n, the first stage of the
-// hclk reset synchronizer, enables the response and the writes: it falls at once with hresetn, so
-// the registers without reset have no effect while hresetn is low.
+// in its only data cycle, an illegal one with the two-cycle ERROR. first_n, from a flop beside the
+// hclk reset synchronizer's chain, enables the response and the writes: it falls at once with
+// hresetn, so the registers without reset have no effect while hresetn is low.
 module ahb_regfile #(
   parameter int          CHANNELS = 8,
   parameter logic [31:0] IDENTITY = 32'h4650_5401,

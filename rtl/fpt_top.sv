@@ -64,9 +64,11 @@ module fpt_top (
   );
 
   // The hclk side is released straight from its synchronizer, so that the register file is out
-  // of reset at the second hclk edge after hresetn rises. The first stage enables the register
-  // file's response and writes, so that they stop at once when hresetn falls.
-  reset_sync u_host_reset_sync (
+  // of reset at the second hclk edge after hresetn rises. first_n, from a flop beside the chain,
+  // enables the register file's response and writes, so that they stop at once when hresetn falls.
+  reset_sync #(
+    .FIRST     (1'b1)
+  ) u_host_reset_sync (
     .clk       (hclk),
     .reset_in_n(hresetn),
     .test_mode (test_mode),

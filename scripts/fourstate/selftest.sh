@@ -7,7 +7,9 @@ rm -rf "$WORK"
 mkdir -p "$WORK"
 cp -r "$ROOT/rtl" "$WORK/rtl"
 cat > "$WORK/rtl/reset_sync.sv" <<'VERILOG'
-module reset_sync (
+module reset_sync #(
+  parameter bit FIRST = 1'b0
+) (
   input  logic clk,
   input  logic reset_in_n,
   input  logic test_mode,

@@ -64,12 +64,21 @@ to = ["u_core_reset_sync.stage"]
 modes = ["func"]
 reason = "rst_core_n is asserted asynchronously and released through the two flops of reset_sync, and with test_mode low the pin reaches no other flop"
 
+# The hclk synchronizer's in_reset flop, beside its chain, before the chain's entry so that it
+# takes the pin's crossing into that flop
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_host_reset_sync.g_first.in_reset"]
+modes = ["func"]
+reason = "hresetn sets in_reset at once, and the first hclk edge after the release clears it. Its output first_n enables the register file's response and writes, so that they stop at once when hresetn falls. An access at the first hclk edge after hresetn is served only if hresetn rose at least 250 ps before that edge (interface, row 'first AHB access after hresetn'). At SS the pin reaches the flop's SETN in 116.8 ps with a recovery time of -9.2 ps, and the clock reaches the flop 504.5 ps after the hclk pin (run fix-1, the ECO stage's timing report), so such a rise is taken at that edge without counting the clock's delay. After a later release, which may fall within the flop's recovery time, the master takes the next edge as the first and drives IDLE at this one. In the cycle in which in_reset may then settle late, no access is in its data phase: its only loads pass through AND terms with access_valid, which the IDLE holds low, so hreadyout is high, hresp low and no write enable or other flop input moves"
+
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_host_reset_sync.stage"]
 modes = ["func"]
-reason = "hresetn is asserted asynchronously and released through the two flops of reset_sync, and with test_mode low the pin reaches no other flop"
+reason = "hresetn is asserted asynchronously and released through the two flops of reset_sync, and with test_mode low the pin reaches no other flop but in_reset, listed above"
 
 # The released clk_core reset as a level in hclk
 [[crossing]]
