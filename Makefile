@@ -150,9 +150,10 @@ channel-eco-spares:
 	SPARE_DB=$(CHANNEL_ECO_RESULTS)/6_final.odb SPARE_REFERENCE=$(CHANNEL_RESULTS)/6_final.odb \
 	SPARE_USED=$(CHANNEL_ECO_REPORTS)/6_0_eco_spares.txt $(OPENROAD_SCRIPT) scripts/check_spares.tcl
 
+# The top's spares but the five that its register file ECO takes (top-fix)
 top-spares:
 	SPARE_DB=$(TOP_RESULTS)/6_final.odb SPARE_REFERENCE=$(TOP_PLACED) \
-	$(OPENROAD_SCRIPT) scripts/check_spares.tcl
+	SPARE_USED=$(TOP_FIX_REPORTS)/5_5_fix_spares.txt $(OPENROAD_SCRIPT) scripts/check_spares.tcl
 
 # SLVT share of the placed cells
 channel-vt:
@@ -214,8 +215,29 @@ channel-abstract: $(CHANNEL_VIEWS)
 # Top level
 # The partition is read as its abstract, so its own RTL stays out of the top's synthesis,
 # all but the clock gate that both levels use.
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fpt_top/config.mk \
-	RTL_FILES="$(filter-out $(filter-out %/clock_gate.sv,$(call design_files,fpt_channel)),$(call design_files,fpt_top))" \
+TOP_RTL_FILES = $(filter-out $(filter-out %/clock_gate.sv,$(call design_files,fpt_channel)),$(call design_files,fpt_top))
+
+# The top is laid out from the RTL before the register file's first_n change (commit cfb3169),
+# which eco/top_layout.patch gives back from rtl/. The change itself goes onto the routed top
+# as an ECO (top-fix), and sign-off compares the result with the synthesis of rtl/
+# (top-fix-synth). Files whose content is unchanged keep their dates, so that the flow does
+# not synthesise again.
+TOP_LAYOUT_SOURCES := build/eco/top_layout
+TOP_LAYOUT_RTL_FILES = $(patsubst $(CURDIR)/rtl/%,$(CURDIR)/$(TOP_LAYOUT_SOURCES)/rtl/%,$(TOP_RTL_FILES))
+
+.PHONY: top-layout-rtl top-fix top-fix-synth top-fix-checks
+
+top-layout-rtl:
+	rm -rf $(TOP_LAYOUT_SOURCES).new
+	mkdir -p $(TOP_LAYOUT_SOURCES).new $(TOP_LAYOUT_SOURCES)/rtl
+	cp -r rtl $(TOP_LAYOUT_SOURCES).new/
+	patch -p1 -N --fuzz=0 --no-backup-if-mismatch -d $(TOP_LAYOUT_SOURCES).new -i $(CURDIR)/eco/top_layout.patch
+	cd $(TOP_LAYOUT_SOURCES).new/rtl && for file in *.sv; do \
+	  cmp -s $$file $(CURDIR)/$(TOP_LAYOUT_SOURCES)/rtl/$$file || cp $$file $(CURDIR)/$(TOP_LAYOUT_SOURCES)/rtl/$$file || exit 1; \
+	done
+	rm -rf $(TOP_LAYOUT_SOURCES).new
+
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fpt_top/config.mk RTL_FILES="$(TOP_LAYOUT_RTL_FILES)" \
 	FLOW_SDC=$(BUILD)/fpt_top/flow.sdc
 TOP_RESULTS = $(BUILD)/results/asap7/fpt_top/base
 TOP_PLACED = $(TOP_RESULTS)/3_3_place_gp.odb
@@ -225,13 +247,13 @@ $(BUILD)/fpt_top/flow.sdc: flow/fpt_top/clock_func$(FLOW_GRADE).sdc flow/fpt_top
 	mkdir -p $(dir $@)
 	cat $^ > $@
 
-top-synth: $(BUILD)/fpt_top/flow.sdc $(CHANNEL_VIEWS)
+top-synth: top-layout-rtl $(BUILD)/fpt_top/flow.sdc $(CHANNEL_VIEWS)
 	$(TOP_FLOW) synth
 
-top-floorplan: $(BUILD)/fpt_top/flow.sdc $(CHANNEL_VIEWS)
+top-floorplan: top-layout-rtl $(BUILD)/fpt_top/flow.sdc $(CHANNEL_VIEWS)
 	$(TOP_FLOW) floorplan
 
-top-place: $(BUILD)/fpt_top/flow.sdc $(CHANNEL_VIEWS)
+top-place: top-layout-rtl $(BUILD)/fpt_top/flow.sdc $(CHANNEL_VIEWS)
 	$(TOP_FLOW) $(TOP_PLACED)
 
 top-timing: $(BUILD)/fpt_top/flow.sdc
@@ -271,11 +293,10 @@ top-early: top-synth
 	signoff run signoff/fpt_top_1200.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
 # From the clock tree to GDS, on the routed partition's views and GDS
-TOP_BACKEND = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fpt_top/backend.mk \
-	RTL_FILES="$(filter-out $(filter-out %/clock_gate.sv,$(call design_files,fpt_channel)),$(call design_files,fpt_top))" \
+TOP_BACKEND = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fpt_top/backend.mk RTL_FILES="$(TOP_LAYOUT_RTL_FILES)" \
 	FLOW_SDC=$(BUILD)/fpt_top/flow.sdc
 
-top-route: $(BUILD)/fpt_top/flow.sdc $(CHANNEL_VIEWS)
+top-route: top-layout-rtl $(BUILD)/fpt_top/flow.sdc $(CHANNEL_VIEWS)
 	$(TOP_BACKEND) $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_BACKEND) NUM_CORES=$(ROUTE_CORES) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 	$(MAKE) top-hold
@@ -288,18 +309,91 @@ HOLD_ECO_MARGIN := 14
 top-hold:
 	$(TOP_BACKEND) run RUN_SCRIPT=$(FLOW_DIR)/fpt_top/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold \
 	  HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN)
+	$(MAKE) top-fix
+
+# The register file's first_n change on the hold stage's database (fix_eco.tcl, fix_patch.tcl):
+# five gates on spare cells, and a flop with its tie cell in place of fill. Then the final
+# report and GDS, and the timing through the new cells on the final parasitics, one corner a
+# session (fix_timing.tcl). It routes at NUM_CORES threads, as the hold stage does.
+top-fix:
+	$(TOP_BACKEND) run RUN_SCRIPT=$(FLOW_DIR)/fpt_top/fix_eco.tcl RUN_LOG_NAME_STEM=5_5_fix \
+	  FIX_PATCH=$(FLOW_DIR)/fpt_top/fix_patch.tcl
 	$(TOP_BACKEND) do-6_final.sdc do-6_report do-gds
+	for corner in WC BC; do \
+	  $(TOP_BACKEND) run RUN_SCRIPT=$(FLOW_DIR)/fpt_top/fix_timing.tcl RUN_LOG_NAME_STEM=5_5_fix_timing_$$corner \
+	    CORNERS=$$corner || exit 1; \
+	done
+
+# The ECO stage's checks, run on its own on its input and output, each also on a bad input: the
+# patch's checks of the nets it reads and moves (a copy with one moved pin on another net must
+# stop on that pin), the cells (a copy of the output with one fill cell moved by a site must fail
+# on that cell), and the wires (copies with one clock wire moved by a pitch or one other net's
+# wire removed must fail on exactly that net). The cells that the ECO adds or replaces and the
+# clock net that it routes again are those that the stage lists (5_5_fix_cells.txt,
+# 5_5_fix_clock_nets.txt).
+TOP_FIX_REPORTS = $(BUILD)/reports/asap7/fpt_top/base
+
+top-fix-checks:
+	mkdir -p $(BUILD)/damaged/top_fix
+	FIX_DB=$(TOP_RESULTS)/5_4_hold.odb FIX_PATCH=$(FLOW_DIR)/fpt_top/fix_patch.tcl FLOW_DIR=$(FLOW_DIR) \
+	  $(OPENROAD_SCRIPT) scripts/fix_patch_check.tcl > $(BUILD)/damaged/top_fix/patch_same.log
+	cat $(BUILD)/damaged/top_fix/patch_same.log
+	grep -q '^PASS fix_patch_check' $(BUILD)/damaged/top_fix/patch_same.log
+	! FIX_DB=$(TOP_RESULTS)/5_4_hold.odb FIX_PATCH=$(FLOW_DIR)/fpt_top/fix_patch.tcl FLOW_DIR=$(FLOW_DIR) FIX_DAMAGE=1 \
+	  $(OPENROAD_SCRIPT) scripts/fix_patch_check.tcl > $(BUILD)/damaged/top_fix/patch_moved.log
+	cat $(BUILD)/damaged/top_fix/patch_moved.log
+	grep -qxF 'FAIL fix_patch_check: ECO: u_regfile/_2649_/C is on u_regfile/_1418_, not on u_regfile/_0025_' \
+	  $(BUILD)/damaged/top_fix/patch_moved.log
+	CELLS_BASE=$(TOP_RESULTS)/5_4_hold.odb CELLS_REVISED=$(TOP_RESULTS)/6_1_fill.odb \
+	  CELLS_ALLOWED=$(TOP_FIX_REPORTS)/5_5_fix_cells.txt \
+	  $(OPENROAD_SCRIPT) flow/common/cell_check.tcl > $(BUILD)/damaged/top_fix/cells_same.log
+	cat $(BUILD)/damaged/top_fix/cells_same.log
+	grep -q '^PASS cell_check' $(BUILD)/damaged/top_fix/cells_same.log
+	DAMAGE_IN=$(TOP_RESULTS)/6_1_fill.odb DAMAGE_OUT=$(BUILD)/damaged/top_fix/cells.odb \
+	  $(OPENROAD_SCRIPT) scripts/damage_eco_cells.tcl > $(BUILD)/damaged/top_fix/cells_moved.log
+	! CELLS_BASE=$(TOP_RESULTS)/5_4_hold.odb CELLS_REVISED=$(BUILD)/damaged/top_fix/cells.odb \
+	  CELLS_ALLOWED=$(TOP_FIX_REPORTS)/5_5_fix_cells.txt \
+	  $(OPENROAD_SCRIPT) flow/common/cell_check.tcl >> $(BUILD)/damaged/top_fix/cells_moved.log
+	cat $(BUILD)/damaged/top_fix/cells_moved.log
+	cell=$$(sed -n 's/^damage_eco_cells: moved //p' $(BUILD)/damaged/top_fix/cells_moved.log); \
+	  test -n "$$cell" && grep -qxF "FAIL cell_check: cells changed outside the ECO: $$cell changed" \
+	    $(BUILD)/damaged/top_fix/cells_moved.log
+	WIRES_BASE=$(TOP_RESULTS)/5_4_hold.odb WIRES_REVISED=$(TOP_RESULTS)/6_1_fill.odb \
+	  WIRES_ALLOWED=$(TOP_FIX_REPORTS)/5_5_fix_nets.txt WIRES_REPORT=$(BUILD)/damaged/top_fix/wires_same.rpt \
+	  WIRES_CLOCK_ALLOWED=$(TOP_FIX_REPORTS)/5_5_fix_clock_nets.txt \
+	  $(OPENROAD_SCRIPT) flow/common/wire_check.tcl > $(BUILD)/damaged/top_fix/wires_same.log
+	grep -q '^PASS wire_check' $(BUILD)/damaged/top_fix/wires_same.log
+	for mode in shift destroy; do \
+	  DAMAGE_IN=$(TOP_RESULTS)/6_1_fill.odb DAMAGE_OUT=$(BUILD)/damaged/top_fix/wires_$$mode.odb \
+	    DAMAGE_MODE=$$mode DAMAGE_KEEP=$(TOP_FIX_REPORTS)/5_5_fix_nets.txt \
+	    $(OPENROAD_SCRIPT) flow/common/wire_damage.tcl > $(BUILD)/damaged/top_fix/wires_$$mode.log || exit 1; \
+	  net=$$(sed -n 's/^wire_damage: [a-z]* on //p' $(BUILD)/damaged/top_fix/wires_$$mode.log); \
+	  test -n "$$net" || exit 1; \
+	  ! WIRES_BASE=$(TOP_RESULTS)/5_4_hold.odb WIRES_REVISED=$(BUILD)/damaged/top_fix/wires_$$mode.odb \
+	    WIRES_ALLOWED=$(TOP_FIX_REPORTS)/5_5_fix_nets.txt WIRES_REPORT=$(BUILD)/damaged/top_fix/wires_$$mode.rpt \
+	    WIRES_CLOCK_ALLOWED=$(TOP_FIX_REPORTS)/5_5_fix_clock_nets.txt \
+	    $(OPENROAD_SCRIPT) flow/common/wire_check.tcl >> $(BUILD)/damaged/top_fix/wires_$$mode.log || exit 1; \
+	  cat $(BUILD)/damaged/top_fix/wires_$$mode.log; \
+	  grep -qxF "FAIL wire_check: wires changed outside the ECO: $$net" $(BUILD)/damaged/top_fix/wires_$$mode.log || exit 1; \
+	done
+
+# Synthesis of rtl/ with the layout's settings, which sign-off compares the routed top with
+TOP_FIX_RESULTS = $(BUILD)/results/asap7/fpt_top/fix
+
+top-fix-synth: $(BUILD)/fpt_top/flow.sdc $(CHANNEL_VIEWS)
+	$(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fpt_top/config.mk FLOW_VARIANT=fix RTL_FILES="$(TOP_RTL_FILES)" \
+	  FLOW_SDC=$(BUILD)/fpt_top/flow.sdc synth
 
 # The hold stage's clock wire comparison, run on its own: the stage's output must pass against
 # its input, and a copy with one clock wire moved by a pitch must fail on exactly that net.
 top-hold-wires-bad:
 	mkdir -p $(BUILD)/damaged
-	WIRES_BASE=$(TOP_RESULTS)/5_route.odb WIRES_REVISED=$(TOP_RESULTS)/6_1_fill.odb \
+	WIRES_BASE=$(TOP_RESULTS)/5_route.odb WIRES_REVISED=$(TOP_RESULTS)/5_4_hold.odb \
 	  $(OPENROAD_SCRIPT) flow/common/clock_wire_check.tcl > $(BUILD)/damaged/top_clock_wires_same.log
 	cat $(BUILD)/damaged/top_clock_wires_same.log
 	grep -q '^PASS clock_wire_check' $(BUILD)/damaged/top_clock_wires_same.log
 	: > $(BUILD)/damaged/top_clock_wires_keep.txt
-	DAMAGE_IN=$(TOP_RESULTS)/6_1_fill.odb DAMAGE_OUT=$(BUILD)/damaged/top_clock_wires_shift.odb \
+	DAMAGE_IN=$(TOP_RESULTS)/5_4_hold.odb DAMAGE_OUT=$(BUILD)/damaged/top_clock_wires_shift.odb \
 	  DAMAGE_MODE=shift DAMAGE_KEEP=$(BUILD)/damaged/top_clock_wires_keep.txt \
 	  $(OPENROAD_SCRIPT) flow/common/wire_damage.tcl > $(BUILD)/damaged/top_clock_wires_shift.log
 	net=$$(sed -n 's/^wire_damage: shift on //p' $(BUILD)/damaged/top_clock_wires_shift.log); \
@@ -375,6 +469,7 @@ full-channel:
 
 full-top: full-channel
 	$(MAKE) -j1 top-route CHANNEL_ABSTRACT_STAGE=6_final
+	$(MAKE) -j1 top-fix-synth CHANNEL_ABSTRACT_STAGE=6_final
 
 full-top-abstract: full-top
 	$(MAKE) -j1 top-abstract CHANNEL_ABSTRACT_STAGE=6_final
@@ -437,7 +532,7 @@ checks-channel-eco: full-channel-eco
 	  channel-eco-scan-flush fourstate-eco
 
 checks-top: full-top
-	$(CHECKS) top-check top-check-bad top-vt-final top-spares top-scan-flush top-hold-wires-bad flat-hold \
+	$(CHECKS) top-check top-check-bad top-vt-final top-spares top-scan-flush top-hold-wires-bad top-fix-checks flat-hold \
 	  flat-timing flat-timing-bad flat-timing-1200
 
 checks-top-eco: full-top-eco checks-top
@@ -459,7 +554,7 @@ flat-hold-eco:
 	$(call FLAT_HOLD,$(BUILD)/so-top-eco.start)
 
 # Our own checks of the base design, each with its bad input
-own-checks: channel-check channel-check-bad top-check top-check-bad channel-vt-final top-vt-final \
+own-checks: channel-check channel-check-bad top-check top-check-bad top-fix-checks channel-vt-final top-vt-final \
 	channel-vt-bad channel-masks channel-masks-bad channel-spares channel-spares-bad top-spares channel-scan-flush channel-scan-flush-bad top-scan-flush \
 	check-fourstate view-checks-bad eco-diff-bad top-hold-wires-bad flat-timing flat-timing-bad flat-timing-1200 ir-sum ir-sum-bad ir-sum-1200
 

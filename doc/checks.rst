@@ -55,6 +55,14 @@ the summed drops run at both grades for both revisions.
    * - Clock wires of the top's hold stage against its input (in the stage, and standalone)
      - ``flow/common/wire_compare.tcl``, ``clock_wire_check.tcl``
      - ``make top-hold-wires-bad`` (a clock wire moved)
+   * - The top's register file ECO stage against its input (in the stage, and standalone): the
+       patch's checks of the nets it reads and moves and of the fill it replaces, every cell kept
+       but the new flop, its tie cell and the fill of the freed span, wires changed only on the
+       patch's nets and on the clock leaf that the new flop joins
+     - ``flow/fpt_top/fix_patch.tcl``, ``scripts/fix_patch_check.tcl``,
+       ``flow/common/cell_compare.tcl``, ``cell_check.tcl``, ``wire_compare.tcl``, ``wire_check.tcl``
+     - ``make top-fix-checks`` (a moved pin on another net, a fill cell moved by a site, a clock
+       wire moved, a signal wire removed)
    * - Derates in the timing views' input checks, and their agreement with
        ``write_timing_model`` within 0.5 ps (in the views step)
      - ``flow/common/view_checks.tcl``

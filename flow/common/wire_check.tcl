@@ -27,7 +27,25 @@ if {[llength $allowed] == 0} {
   error "wire_check: $::env(WIRES_ALLOWED) names no net"
 }
 
-set forbidden [wire_compare $base $revised $allowed [wire_clock_nets $revised_block] $::env(WIRES_REPORT)]
+# WIRES_CLOCK_ALLOWED, if set, names a file with the clock nets that the ECO routes again, one a
+# line; they are then taken as the ECO's own nets.
+set clock_nets [wire_clock_nets $revised_block]
+if {[info exists ::env(WIRES_CLOCK_ALLOWED)]} {
+  set stream [open $::env(WIRES_CLOCK_ALLOWED)]
+  set clock_allowed [split [string trim [read $stream]] \n]
+  close $stream
+  if {[llength $clock_allowed] == 0} {
+    error "wire_check: $::env(WIRES_CLOCK_ALLOWED) names no net"
+  }
+  foreach name $clock_allowed {
+    if {$name ni $allowed} {
+      error "wire_check: clock net $name is not among the ECO's nets"
+    }
+  }
+  set clock_nets [lmap name $clock_nets {expr {$name in $clock_allowed ? [continue] : $name}}]
+}
+
+set forbidden [wire_compare $base $revised $allowed $clock_nets $::env(WIRES_REPORT)]
 set stream [open $::env(WIRES_REPORT)]
 puts [read $stream]
 close $stream

@@ -8,8 +8,8 @@
 # only the nets whose pins changed. Existing cells stay where they are, and the clock network's
 # wires must come out as they went in.
 #
-# Reads 5_route.odb and the flow's constraints (TOP_SDC), writes 6_1_fill.odb and 6_1_fill.sdc (the
-# flow's 5_route.sdc). Reports: 5_4_hold_*.
+# Reads 5_route.odb and the flow's constraints (TOP_SDC), writes 5_4_hold.odb and 5_4_hold.sdc (the
+# flow's 5_route.sdc), which the register file's ECO stage (fix_eco.tcl) reads. Reports: 5_4_hold_*.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -202,8 +202,9 @@ foreach entry $ruled_nets {
 }
 
 # The clock network's wires must be as they were.
-# The same comparison runs on its own, between 5_route.odb and 6_1_fill.odb, in
-# clock_wire_check.tcl, with a bad input (make top-hold-wires-bad).
+# The same comparison runs on its own, between 5_route.odb and 6_1_fill.odb, which the register
+# file's ECO stage writes after this one, in clock_wire_check.tcl, with a bad input (make
+# top-hold-wires-bad).
 set clock_changed [wire_clock_changes $clock_before $block]
 if {[llength $clock_changed] > 0} {
   error "hold_eco: the router changed [llength $clock_changed] clock nets: [lrange $clock_changed 0 9]"
@@ -231,13 +232,13 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/5_4_hold.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_hold.sdc
 
 # Timing on the new routes' parasitics and the flow's budgets
 set ::hold_eco_late 0
 read_sdc $::env(HOLD_ECO_SDC)
-hold_eco_extract $::env(RESULTS_DIR)/6_1_fill.odb 5_4_hold_after
+hold_eco_extract $::env(RESULTS_DIR)/5_4_hold.odb 5_4_hold_after
 set under [hold_eco_report "after the repair"]
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 \
   > $reports/5_4_hold_after.rpt

@@ -1,6 +1,9 @@
 # Settings of the top that both speed grades share
 [files]
-synth = "build/flow/results/asap7/fpt_top/base$rev/1_2_yosys.v"
+# The routed top carries the register file's first_n change as an ECO on its routed database
+# (make top-fix), and is compared with the synthesis of rtl/ (make top-fix-synth), for both
+# revisions.
+synth = "build/flow/results/asap7/fpt_top/fix/1_2_yosys.v"
 odb = "build/flow/results/asap7/fpt_top/base$rev/6_final.odb"
 gds = "build/flow/results/asap7/fpt_top/base$rev/6_final.gds"
 
