@@ -13,8 +13,10 @@ The release run
 ===============
 
 ``make signoff`` rebuilds the partition, its timing views (one corner per session, with the
-on-chip variation derates in their input checks) and then the top, whose last layout stage
-repairs setup and hold on the routed database. For the revised design it patches the sources,
+on-chip variation derates in their input checks) and then the top from the RTL of commit
+``cfb3169`` (``eco/top_layout.patch``). The top's hold stage repairs setup and hold on the routed
+database, and its last stage puts the register file's ``first_n`` change onto it as an ECO
+(``make top-fix``), which sign-off compares with the synthesis of ``rtl/``. For the revised design it patches the sources,
 synthesizes the patched RTL, builds the revised partition from the base's spare cells as a metal-only change, and writes the
 revised partition's views and the revised top's GDS and views. The hand-off views of both
 revisions go to ``build/handoff/base/`` and ``build/handoff/eco/`` (GDS, LEF, Liberty at WC, TC
@@ -50,7 +52,7 @@ in one run" and "Release 1.2: both revisions at both grades signed off in one ru
 The main line after release 1.2
 ===============================
 
-The main line (commit ``cfb3169``) differs from release 1.2 in two ways, both at the top level:
+The main line differs from release 1.2 in three ways, all at the top level:
 
 - The top's tree stage removes the scan link buffers in name order
   (``flow/fpt_top/scan_reorder.tcl``). It removed them in the order of their object handles,
@@ -65,9 +67,16 @@ The main line (commit ``cfb3169``) differs from release 1.2 in two ways, both at
   reset_traffic pass at both levels and in both revisions. The partition's RTL is unchanged, and
   the top is a new layout. The change adds two endpoints under the top's exceptions, 2,460 in
   all, which ``runs/signoff.csv`` holds.
+- Commits ``f3cb6c8`` and ``b61c522`` keep ``hreadyout`` high, ``hresp`` low and every write off
+  at each hclk edge while ``hresetn`` is low, from ``in_reset``, a flop beside the hclk reset
+  synchronizer's chain. The top keeps run release-6's layout of commit ``cfb3169``, and the change
+  goes onto its routed database as an ECO: the flop and a tie cell in place of two fill cells, and
+  five spare gates (run fix-1). It adds the flop's reset pin under the two exceptions of
+  ``hresetn`` in both modes, 2,464 excepted endpoints in all.
 
-The main line has SIGNOFF PASS at the release bars on all eight configurations, from two whole
-release runs of the same RTL, flow, scripts and limits, neither of which ended as one run:
+Before the third change, commit ``cfb3169`` had SIGNOFF PASS at the release bars on all eight
+configurations, from two whole release runs of the same RTL, flow, scripts and limits, neither
+of which ended as one run:
 
 - Run release-6 (commit ``cfb3169``) gave SIGNOFF PASS on the four partition configurations and
   on the base top at both grades, and every own check of the base design passed and failed on
@@ -79,9 +88,14 @@ release runs of the same RTL, flow, scripts and limits, neither of which ended a
   tops. Its base top had failed only the ``record`` check, on that count.
 
 Run release-6's base top has run release-5's sign-off figures to the printed digit, and its layout
-picture is the same file byte for byte. The main line is not a release, since no single run of
-it gave SIGNOFF PASS on every configuration. On the machine of both runs,
-a whole run takes longer than a session (section "The release run" above).
+picture is the same file byte for byte. On the machine of both runs, a whole run takes longer
+than a session (section "The release run" above).
+
+With the third change (commit ``7c8f7c3``), run fix-1 gave SIGNOFF PASS on the four partition
+configurations, but on no top configuration: the base tops failed ``levels`` (partition reports
+older than the RTL change) and ``record`` (2,464 excepted endpoints against 2,460), and the
+revised tops ``power``, ``ir``, ``levels`` and ``record``, for a missing partition report and the
+same count. Flat timing of both revisions passed at both grades. The main line is not a release.
 
 Release 1.2
 ===========

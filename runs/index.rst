@@ -579,3 +579,13 @@ figures only show where hold buffers will go.
      - 0 router violations, deck passed (six runs)
      - 3,804 (partition), 5,607 (top)
      - `Release run of commit cfb3169: the base tops pass, the revised tops' turn not reached <release-6.rst>`_
+   * - fix-1
+     - fpt_top (both revisions), partitions' sign-off
+     - the hclk reset change (commits f3cb6c8, b61c522) as an ECO on run release-6's routed top: a flop and a tie cell in place of fill, five spare gates, 16 nets routed again; base tops pass 28 checks and fail levels (partition reports older than the RTL change) and record (2,464 excepted endpoints, 4 more from the new flop); revised tops pass 27 and fail power, ir, levels (revised partition's report missing) and record; all four partition configurations SIGNOFF PASS; flat timing of both revisions at both grades passes
+     - +10.7 / +66.2 (top) at sign-off
+     - 0
+     - +13.1 (top) at FF
+     - 0
+     - 0 router violations, deck passed (base tops)
+     - 5,607 (top)
+     - `The hclk reset change as an ECO on run release-6's routed top, and its sign-off runs <fix-1.rst>`_
