@@ -45,7 +45,8 @@ Release 1.0, with four configurations, took 2 h 46 min (run release-1). Release 
 took 3 h 33 min (run release-3), and release 1.2 took 3 h 22 min (run release-4). Runs release-5 and
 release-6 of the main line ran on a slower machine and did not end as one run: run release-5's
 base tops' sign-off ended after 5 h 2 min, and run release-6's after 5 h 57 min, while the host
-took up to 28% of the cores' time. Where that time
+took up to 28% of the cores' time. On a faster machine, run release-7 had the top's GDS after
+2 h 12 min and the base tops signed off after 3 h 17 min. Where that time
 goes is in the stage times of the records "Release 1.1: both revisions at both grades signed off
 in one run" and "Release 1.2: both revisions at both grades signed off in one run".
 
@@ -66,13 +67,14 @@ The main line differs from release 1.2 in three ways, all at the top level:
   first hclk cycle after ``hresetn`` gets the two-cycle ERROR. The bench's runs reset_hold and
   reset_traffic pass at both levels and in both revisions. The partition's RTL is unchanged, and
   the top is a new layout. The change adds two endpoints under the top's exceptions, 2,460 in
-  all, which ``runs/signoff.csv`` holds.
+  all.
 - Commits ``f3cb6c8`` and ``b61c522`` keep ``hreadyout`` high, ``hresp`` low and every write off
   at each hclk edge while ``hresetn`` is low, from ``in_reset``, a flop beside the hclk reset
-  synchronizer's chain. The top keeps run release-6's layout of commit ``cfb3169``, and the change
-  goes onto its routed database as an ECO: the flop and a tie cell in place of two fill cells, and
-  five spare gates (run fix-1). It adds the flop's reset pin under the two exceptions of
-  ``hresetn`` in both modes, 2,464 excepted endpoints in all.
+  synchronizer's chain. The top is still laid out from the RTL of commit ``cfb3169``, and the
+  change goes onto its routed database as an ECO stage: the flop and a tie cell in place of two
+  fill cells, and five spare gates (runs fix-1 and release-7). It adds the flop's set pin under
+  the two exceptions of ``hresetn`` in both modes, 2,464 excepted endpoints in all, which
+  ``runs/signoff.csv`` holds.
 
 Before the third change, commit ``cfb3169`` had SIGNOFF PASS at the release bars on all eight
 configurations, from two whole release runs of the same RTL, flow, scripts and limits, neither
@@ -91,11 +93,14 @@ Run release-6's base top has run release-5's sign-off figures to the printed dig
 picture is the same file byte for byte. On the machine of both runs, a whole run takes longer
 than a session (section "The release run" above).
 
-With the third change (commit ``7c8f7c3``), run fix-1 gave SIGNOFF PASS on the four partition
-configurations, but on no top configuration: the base tops failed ``levels`` (partition reports
-older than the RTL change) and ``record`` (2,464 excepted endpoints against 2,460), and the
-revised tops ``power``, ``ir``, ``levels`` and ``record``, for a missing partition report and the
-same count. Flat timing of both revisions passed at both grades. The main line is not a release.
+With the third change, run release-7 rebuilt both levels of both revisions from a clean checkout
+of commit ``edef4d0`` and gave SIGNOFF PASS at the release bars on all eight configurations, and
+every own check of both revisions passed and failed on its bad input. make built the layouts
+and hand-off views and signed off the partitions, and the tops' sign-off and own checks ran
+afterwards with make's own targets, once ``signoff run --only exceptions --record`` on the four
+tops had renewed their count of excepted endpoints. So the main line is signed off, but it is
+not a release: no single ``make signoff`` of it has run. The commit that records run release-7
+adds only the record file and documents to ``edef4d0``.
 
 Release 1.2
 ===========

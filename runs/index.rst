@@ -589,3 +589,13 @@ figures only show where hold buffers will go.
      - 0 router violations, deck passed (base tops)
      - 5,607 (top)
      - `The hclk reset change as an ECO on run release-6's routed top, and its sign-off runs <fix-1.rst>`_
+   * - release-7
+     - all eight configurations
+     - rebuild of both revisions at both levels from a clean checkout of edef4d0 on a new machine, with the same layouts as runs release-6 and fix-1 byte for byte; make built everything and signed off the partitions, then the tops' count of excepted endpoints was renewed with --record (2,464) and the four tops signed off with make's targets; all eight configurations SIGNOFF PASS at the release bars and every own check of both revisions passes; not one make signoff; 3,271 hold buffers at the top
+     - +42.3 / +97.8 (partition), +10.7 / +66.2 (top) at sign-off
+     - 0
+     - +11.5 (partition), +13.1 (top) at FF
+     - 0
+     - 0 router violations, deck passed (eight runs)
+     - 3,804 (partition), 5,607 (top)
+     - `Release run of commit edef4d0: all eight configurations signed off <release-7.rst>`_

@@ -62,7 +62,7 @@ fpt_top,bench_report_latency_cycles,186
 fpt_top,cell_area_um2,5624.22
 fpt_top,core_area_um2,111957
 fpt_top,die_area_um2,113775
-fpt_top,excepted_endpoints,2460
+fpt_top,excepted_endpoints,2464
 fpt_top,exceptions,17
 fpt_top,hold_slack_ns,0.012844
 fpt_top,max_delays_ns,13.3888
@@ -77,7 +77,7 @@ fpt_top-eco,bench_report_latency_cycles,186
 fpt_top-eco,cell_area_um2,5624.22
 fpt_top-eco,core_area_um2,111957
 fpt_top-eco,die_area_um2,113775
-fpt_top-eco,excepted_endpoints,2460
+fpt_top-eco,excepted_endpoints,2464
 fpt_top-eco,exceptions,17
 fpt_top-eco,hold_slack_ns,0.012844
 fpt_top-eco,max_delays_ns,13.3888
@@ -92,7 +92,7 @@ fpt_top_1200,bench_report_latency_cycles,186
 fpt_top_1200,cell_area_um2,5624.22
 fpt_top_1200,core_area_um2,111957
 fpt_top_1200,die_area_um2,113775
-fpt_top_1200,excepted_endpoints,2460
+fpt_top_1200,excepted_endpoints,2464
 fpt_top_1200,exceptions,17
 fpt_top_1200,hold_slack_ns,0.012844
 fpt_top_1200,max_delays_ns,14.2221
@@ -107,7 +107,7 @@ fpt_top_1200-eco,bench_report_latency_cycles,186
 fpt_top_1200-eco,cell_area_um2,5624.22
 fpt_top_1200-eco,core_area_um2,111957
 fpt_top_1200-eco,die_area_um2,113775
-fpt_top_1200-eco,excepted_endpoints,2460
+fpt_top_1200-eco,excepted_endpoints,2464
 fpt_top_1200-eco,exceptions,17
 fpt_top_1200-eco,hold_slack_ns,0.012844
 fpt_top_1200-eco,max_delays_ns,14.2221
